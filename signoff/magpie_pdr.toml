@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------
+# magpie_pdr.toml   Sign-off configuration of the flat block
+# ---------------------------------------------------------------
+include = "signoff/magpie_pdr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/magpie_pdr_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/magpie_pdr_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/magpie_pdr_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops and the chains are stitched after placement"
