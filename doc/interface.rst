@@ -18,8 +18,8 @@ segment, whatever the spacing between them. The reference model in the
 testbench follows this definition.
 
 The block parameter ``WB_ENTRIES`` (3 to 6, set to 4) sizes the context
-write-back buffer. It changes the segment spacing of section 4.3 and nothing
-else that is visible.
+write-back buffer. Outside the PARAM register it is visible only in the
+admission rules of section 4.3.
 
 2. Ports
 ========
@@ -169,7 +169,8 @@ endpoint X be the pair (address, port) of the source and Y that of the
 destination, compared as 48-bit numbers with the address in the upper bits.
 The canonical order puts the smaller endpoint first as A and the other as B;
 when X is less than Y, A is X and the orientation bit ``o`` is 1, otherwise A
-is Y and ``o`` is 0.
+is Y and ``o`` is 0. When X equals Y, ``o`` is the complement of the
+direction bit ``d``, so both directions match one entry.
 
 The pair index ``k`` is bits 6:0 of CRC-8 (polynomial 0x07, initial value 0,
 no reflection, no final XOR) over 13 bytes, most significant bit first: the
@@ -315,17 +316,27 @@ Bits        Field          Meaning
 95          learned        a target PDU has been seen
 ==========  =============  ======================================
 
-The following actions take place when the BHS of a PDU is complete, in the
-PDU's own stream S with partner P = S ^ 1.
+Each action below takes place when the byte that completes its field is
+parsed, in the PDU's own stream S with partner P = S ^ 1. Only defined
+opcodes take actions.
 
-- A defined target PDU sets exp_cmd_sn and max_cmd_sn of S from bytes 28 to
-  35 and sets learned. An SCSI Response (0x21), or a Data-In (0x25) with S
-  set, also sets next_stat_sn to StatSN + 1.
-- An SCSI Command (0x01) is checked when S is linked and P's word has learned
-  set. If I is 0 and ``(CmdSN - exp_cmd_sn) mod 2^32`` exceeds
-  ``(max_cmd_sn - exp_cmd_sn) mod 2^32``, SEQ is set. If
-  ``(ExpStatSN - next_stat_sn) mod 2^31`` lies between 1 and 2^30 - 1,
-  SEQ is set. A command that is not checked counts in UNCHECKED_CMDS.
+===========  ===============================  ==================================================
+BHS byte     PDU                              Action
+===========  ===============================  ==================================================
+27           SCSI Response (0x21), or         next_stat_sn of S = StatSN + 1
+             Data-In (0x25) with S set
+27           SCSI Command (0x01) with I 0     window check of CmdSN against P's word
+31           any target PDU                   exp_cmd_sn of S = bytes 28 to 31
+31           SCSI Command (0x01)              ExpStatSN check against P's word
+35           any target PDU                   max_cmd_sn of S = bytes 32 to 35, learned = 1
+===========  ===============================  ==================================================
+
+The checks are made when S is linked and P's word has learned set. The window
+check sets SEQ if ``(CmdSN - exp_cmd_sn) mod 2^32`` exceeds
+``(max_cmd_sn - exp_cmd_sn) mod 2^32``. The ExpStatSN check sets SEQ if
+``(ExpStatSN - next_stat_sn) mod 2^31`` lies between 1 and 2^30 - 1. An SCSI
+Command whose ExpStatSN check is not made for lack of a link or of learned
+counts once in UNCHECKED_CMDS.
 
 5.5 Task slots
 --------------
@@ -335,18 +346,23 @@ initiator PDU and ``S ^ 1`` for a target PDU. A PDU's slot is
 ``ITT[7:0] ^ initiator stream`` and its key is the initiator stream with
 ``ITT[31:8]``. A slot holds a valid bit, the key, the expected DataSN (8
 bits) and the expected buffer offset (23 bits). PDUs whose ITT is 0xFFFFFFFF
-take no task action. The actions below take place when the BHS is complete.
+take no task action. Each action takes place when the byte named in the next
+table is parsed.
 
-- SCSI Command (0x01): if the slot is valid, TASK is set and TASK_COLLISIONS
-  counts. The slot is then written with the key, DataSN 0 and offset 0.
-- Data-Out (0x05) and Data-In (0x25): if the slot is valid with the same key,
-  DATASN is set when DataSN bits 7:0 or BufferOffset bits 22:0 differ from
-  the expected values. The slot then expects DataSN + 1 and BufferOffset +
-  DSL. A Data-In with S set then frees the slot. If the slot is not valid or
-  holds another key, TASK is set, TASK_NOT_FOUND counts and the slot is left
-  as it is.
-- SCSI Response (0x21): a valid slot with the same key is freed. Otherwise
-  TASK is set and TASK_NOT_FOUND counts.
+========  ======================  ================================================================
+BHS byte  PDU                     Action
+========  ======================  ================================================================
+19        SCSI Command (0x01)     If the slot is valid, TASK is set and TASK_COLLISIONS counts.
+                                  The slot is then written with the key, DataSN 0 and offset 0.
+19        SCSI Response (0x21)    A valid slot with the same key is freed. Otherwise TASK is set
+                                  and TASK_NOT_FOUND counts.
+43        Data-Out (0x05),        If the slot is valid with the same key, DATASN is set when
+          Data-In (0x25)          DataSN bits 7:0 or BufferOffset bits 22:0 differ from the
+                                  expected values, and the slot then expects DataSN + 1 and
+                                  BufferOffset + DSL. A Data-In with S set then frees the slot.
+                                  If the slot is not valid or holds another key, TASK is set,
+                                  TASK_NOT_FOUND counts and the slot is left as it is.
+========  ======================  ================================================================
 
 A DataSN or offset error is missed only when it is a multiple of 256 PDUs or
 of 8 MiB.
