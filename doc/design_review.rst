@@ -1,0 +1,151 @@
+..  ---------------------------------------------------------------
+..  design_review.rst   Magpie-PDR plan review findings
+..  ---------------------------------------------------------------
+
+========================
+Magpie-PDR design review
+========================
+
+1. First review
+===============
+
+The plan was checked before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it by hand and reported the faults that they could show. The plan was
+then changed. The findings are listed in the next table with the test or run
+that covers each. Bench runs are named by their plusargs, and flow runs by
+their stage.
+
+====  ==============================================  ========  ======================================  ==============================
+No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
+====  ==============================================  ========  ======================================  ==============================
+R1    A new stream's segment writes its tag four      serious   Reads have priority. The write waits    +test=evictions at 4 entries.
+      cycles after it enters, and a segment entering            at most one cycle in a pending          The context loop model at 3
+      three cycles later reads the single-port tag              register, and every read is compared    and 4 entries, since the bench
+      macros in that cycle. At 3 buffer entries                 with it.                                runs only the default.
+      every segment meets this, at 4 entries after a
+      3-beat segment or a one-cycle gap. The tag is
+      lost or read stale, and the stream is falsely
+      evicted.
+
+R2    Streams A, B, A in two-beat segments at full    serious   The state is applied at PA1. Within     +test=markers. The context
+      rate. The second A selects the first A's                  two cycles the parser's own state is    loop model.
+      unfilled entry at CX2, and marker removal at              kept, and a later segment finds the
+      PA1 runs on B's or stale state, so markers are            entry filled.
+      removed 16 bytes off.
+
+R3    With one-beat segments a Data-In header spans   serious   The slot is read at PA1 of every        +test=tasks, headers split at
+      six segments, and the task read made when the             segment whose context holds a complete  every byte position, DataSN
+      tag completes returns after PA3, so DataSN and            task tag, and again when the tag        and offset errors injected.
+      offset are checked against nothing.                       completes inside a segment.
+
+R4    When m_axis_tready falls, about 12 accepted     serious   A 12-entry FIFO with an admission       +test=backpressure, random and
+      beats still reach PA3 and can end up to 7                 stop, derived in the Magpie-PDR design  long stalls under one-beat
+      PDUs. A 4-entry FIFO drops descriptors, and               plan, section 5.                        segments.
+      the pipeline cannot stall.
+
+R5    Commands on stream A were checked against A's   serious   Each stream writes only its own         +test=sequence, a window that
+      own word, but ExpCmdSN and MaxCmdSN arrive on             sequence word. A command is checked     advances and a stream without
+      the partner stream. Once the target moves                 against the partner's word, read in     a partner. The stream protocol
+      MaxCmdSN from 8 to 16, command 9 is flagged               the free port A cycle and matched       model.
+      although it is inside the window.                         against the buffer.
+
+R6    An 8-bit owner tag kept 16 of the 40 key bits   serious   The slot is ITT[7:0] XOR the stream,    +test=tasks, 256 tasks in
+      and no valid bit, so two tasks of one stream              and the word keeps the rest of the key  flight with tags in order,
+      could share a slot unflagged, and random                  and a valid bit. DataSN and offset      then two tasks on one slot.
+      hashing fills only about 162 of 256 slots.                become 8-bit and 23-bit check fields.
+
+R7    reg_rst_n alone cleared the digest              serious   The core keeps its own configuration    +test=resets, each reset alone
+      configuration into the parser mid-traffic, the            copy, loaded on the reg_clk-aligned     in traffic at its minimum
+      AXI4-Lite slave answered OKAY during rst_n,               cycle. Events are counted in the core   length. +test=axil.
+      and a one-cycle core event could fall between             domain. Core registers answer SLVERR
+      register clock edges and never be counted.                during core reset and the sweep.
+
+R8    The macros' BIST enable switched while LK3      serious   A BIST start closes admission and       +test=mbist on the RTL and in
+      reads and WB writes ran, which the macro                  drains the pipeline, memory enables     gate simulation of the final
+      datasheet forbids, and a run stopped after its            are low a cycle on each side of the     netlist.
+      second element left tag valid bits set.                   change, and the sweep runs after.
+
+R9    About 154 TopMetal1 tracks fit over a two-port  serious   The outer macros' buses leave through   Global route congestion map
+      macro, against about 170 wires from the two               the 60 um gaps on Metal3 and Metal5     and detailed route of the
+      outer macros of a north stack. Global routing             and run down the column channels on     first full pass, with the
+      counts 308 tracks, so only detailed routing               Metal2 and Metal4. TopMetal1 over a     routed picture.
+      shows it.                                                 stack carries only the grid, the
+                                                                clock, the BIST broadcast and
+                                                                addresses.
+
+R10   The root gate's enable register is clocked 1.3  serious   The enable registers are fed from the   +test=idle, sleep and a burst
+      to 1.5 ns early, so sampling s_axis_tvalid at             registered tvalid, and s_axis_tready    after it. Sign-off port skew.
+      the port puts a port register far outside 300             stays low for three wake-up cycles.
+      ps of the mean clock arrival.
+
+R11   The macros' input hold is 0.85 to 1.2 ns at     serious   The macros' clock pins are driven from  Routed hold at slow and fast
+      the slow corner, so about 2,500 macro input               an earlier point of the tree, about     on the macro pins. Clock tree
+      pins miss hold by about 0.65 ns when clocked              0.7 ns ahead of the registers.          report of macro and register
+      with the registers.                                                                               arrivals.
+
+R12   The 60 mW full-load estimate is below the       minor     The grid is sized for 80 mW until the   Sign-off power and IR drop
+      SRAMs' own 52 mW.                                         workload gives a measured figure.       from +test=workload.
+
+R13   At 3 entries a two-beat segment holds its       minor     The beat figure is taken from four-     +test=workload, FIGURE
+      entry 8 cycles, so a two-beat phase cannot                beat segments.                          beat_cycles_x1000.
+      show one beat a cycle.
+
+R14   The locked limit of 64,000 cells lets           minor     None. The limit is a ceiling at twice   Synthesis cell count.
+      synthesis reach 96,000 before the size check              the estimate, because synthesis
+      fails.                                                    settings alone move the count by half.
+                                                                The plan keeps 32,000, and the README
+                                                                reports the count against it.
+====  ==============================================  ========  ======================================  ==============================
+
+2. Review of the changed plan
+=============================
+
+A later review of the changed plan, made the same way, found the cases in
+the next table. R21 covers the consequences of the changes themselves.
+
+====  ==============================================  ========  ======================================  ==============================
+No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
+====  ==============================================  ========  ======================================  ==============================
+R15   No skew bound between the clk and reg_clk       serious   A bound of 0.1 ns in the Magpie-PDR     Sign-off timing in func, mbist
+      ports. Every transfer between the domains is              integration notes (section 2), applied  and shift. Chip-level check of
+      timed as if the ports were aligned, while the             as a source latency of -0.1 to +0.1 ns  the port skew.
+      divider is outside the block, so a skew of a              on reg_clk in every mode.
+      few hundred picoseconds at the ports can fail
+      hold that sign-off passed.
+
+R16   Finished tasks kept their slots, and a status   serious   The slot is keyed by the initiator      +test=tasks, a slot freed by
+      on the target stream looked at the slot keyed             stream and freed by the status (SCSI    the status on the partner
+      by the target stream, which is another slot.              Response, or Data-In with S).           stream, then a new tag on that
+      The task was never found and its slot never                                                       slot without a collision.
+      freed.
+
+R17   A 1,440-byte segment of thirty 48-byte PDUs     serious   The stop acts on every beat while       +test=backpressure.
+      while m_axis_tready is low. The stop held only            fewer than 8 entries are free.
+      the next segment, so the FIFO overflowed
+      inside the segment.
+
+R18   Segment B of a new stream enters 2 or 3 cycles  serious   The written entry stays in the          +test=evictions, one-beat
+      after its first segment A, reads the tag                  comparison window until every read      segments A and B at 2 and at 3
+      before A's write lands and after the pending              issued before the write has passed      cycles. The context loop
+      register has emptied, finds no valid direction            LK3.                                    model.
+      and restarts the stream, cutting A's PDU.
+
+R19   A partner index held in a stream's tag entry    serious   Pair entries, which end the link when   +test=sequence, a partner
+      survived the partner's eviction, so the                   either direction is evicted.            evicted by another connection,
+      surviving stream's next command was checked                                                       then a command counted in
+      against another connection's window.                                                              UNCHECKED_CMDS. The stream
+                                                                                                        protocol model.
+
+R20   reg_rst_n asserted asynchronously cleared CTRL  serious   Both resets are asserted as well as     +test=resets, reg_rst_n alone
+      between reg_clk edges, while the core loaded              released through their synchronizers.   in traffic, the core keeping
+      its configuration copy on a clk edge timed                                                        its configuration until the
+      only from reg_clk launches, so the copy could                                                     register domain leaves reset.
+      take a changing value.
+
+R21   The changes themselves. Pair entries use only   minor     None. 256 streams still fit as 128      +test=evictions. The stream
+      128 of the 256 tag addresses, so two                      pairs, and ending both directions is    protocol model.
+      connections whose pair index collides evict               what keeps the partner link right.
+      each other, and an eviction now ends both                 EVICTIONS counts each eviction.
+      directions of the older connection.
+====  ==============================================  ========  ======================================  ==============================

@@ -1,0 +1,642 @@
+..  ---------------------------------------------------------------
+..  plan.rst   Magpie-PDR design plan and floorplan
+..  ---------------------------------------------------------------
+
+======================
+Magpie-PDR design plan
+======================
+
+1. Design
+=========
+
+Magpie-PDR finds the iSCSI PDUs in the in-order TCP payload of four
+full-duplex 1 GbE taps and tracks their tasks. Segments enter on the west edge
+as a 64-bit AXI4-Stream with a first-beat sideband. The four-tuple and tap
+select one of 256 streams, whose state is read from SRAM, carried through the
+parser beat by beat with CRC32C on header and data, and written back. One
+128-bit descriptor leaves on the east edge for each PDU. Configuration,
+statistics and memory BIST are reached over AXI4-Lite on the south edge.
+
+This plan is the block's specification behind its ports. What is seen at the
+ports and registers is given in the Magpie-PDR interface datasheet, which
+binds wherever the two could be read differently.
+
+The block is one flat level, ``magpie_pdr``, in IHP SG13G2 at 137.5 MHz
+(7.27 ns at the slow corner, 1.08 V and 125 C), with about 32,000 standard
+cells and 15 SRAM macros. One beat of 8 bytes a cycle gives 1.1 GB/s against
+the 1.0 GB/s (8 Gb/s) of the four taps, a margin of 10%. The parameter
+``WB_ENTRIES`` (3 to 6, set to 4) sizes the context write-back buffer and
+sets the segment rate (section 4.2).
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units follow the data flow from west to east, one module each, as listed
+in the next table. The cell counts are estimates to be replaced by the first
+synthesis. They add up to about 33,000, against the planned 32,000.
+
+===========  =====================  ==============================================  ========  ======
+Unit         Module                 Work                                            Macros    Cells
+===========  =====================  ==============================================  ========  ======
+Ingress      ``seg_ingress``        skid buffer, sideband capture, admission                  2,000
+                                    pacing and stops, beat delay line
+Lookup       ``stream_lookup``      pair hash, tag read and compare, new and        2 tag     1,800
+                                    evicted streams, pending tag write, sweep
+Context      ``context_loop``       stream state read, buffer match and select,     8 ctx,    6,500
+                                    write-back                                      3 seq
+Parser       ``pdu_parser``         marker removal, regions, header fields, two               9,500
+                                    CRC32C engines, digests, sequence checks
+Tasks        ``task_tracker``       task slot read, key compare, DataSN and         2 task    3,000
+                                    offset checks, forwarding
+Egress       ``desc_egress``        descriptor assembly, 12-entry FIFO, output                3,500
+                                    register
+Registers    ``reg_bank``,          AXI4-Lite slave, configuration, 24 counters,              3,500
+             ``stat_counters``      interrupt
+BIST         ``mbist_ctrl``,        March C- on all 15 macros, one collar a macro             3,000
+             ``mbist_collar``
+Power        ``power_ctrl``,        sleep and wake-up, one root clock gate a unit
+             ``root_gate``
+Wrappers     ``sram_1p_256x64``,    kit macros and cells with read capture                    500
+             ``sram_2p_256x32``,
+             ``clock_gate``,
+             ``reset_sync``
+===========  =====================  ==============================================  ========  ======
+
+2.2 Pipeline stages
+-------------------
+
+A segment moves through the stages in the next table, counted in cycles after
+its first beat is accepted in cycle t. Later beats follow one cycle apart. A
+stage has 7.27 - 0.22 = 7.05 ns of the period, about 6.7 ns after the 5%
+derate, which is 18 to 22 gate levels at the slow corner. The macros' clock to
+output is 5.32 ns at that corner. Each read is therefore registered beside
+its macro, and a read issued in cycle c is used in c+2.
+
+=====  ======  ===========================================================================
+Stage  Cycle   Work
+=====  ======  ===========================================================================
+IN     t       beat and sideband registered
+LK1    t+1     pair hash registered, tag read issued at pair index k
+LK2    t+2     tag macro access, data captured at the macros
+LK3    t+3     tag compare and lookup result, context and sequence read issued by stream
+CX1    t+4     context macro access, partner sequence read issued
+CX2    t+5     match against the write-back buffer, newest state selected (one cycle)
+PA1    t+6     state applied, marker removal and lane compaction, task slot read
+PA2    t+7     regions, header fields, both CRC engines, counters (one-cycle recurrence)
+PA3    t+8     digest compares, field checks, PDU end, final state into the buffer entry
+WB     t+9     context and sequence write on port B
+=====  ======  ===========================================================================
+
+The descriptor of a PDU that ends in a beat's PA3 is written into the FIFO in
+the next cycle.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+The 15 macros are the kit's ``_bm_bist`` parts, wrapped with ``A_DLY`` and
+``B_DLY`` tied to 1, and assigned as in the next table. Two-port macros read
+on port A and write on port B. The BIST number is the macro's bit in
+BIST_DONE and BIST_FAIL.
+
+=========  ===================================  =====  ==========  ==================  ======
+Store      Macro                                Count  Word        Instances           BIST
+=========  ===================================  =====  ==========  ==================  ======
+Tag        ``RM_IHPSG13_1P_256x64_c2_bm_bist``  2      128 bits    tag0, tag1          0-1
+Context    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  8      256 bits    ctx0 to ctx7        2-9
+Sequence   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  3      96 bits     seq0 to seq2        10-12
+Task       ``RM_IHPSG13_2P_256x32_c2_bm_bist``  2      64 bits     task0, task1        13-14
+=========  ===================================  =====  ==========  ==================  ======
+
+A word spans its store's macros from the lowest instance upwards, with bits
+63:0 of a tag entry in tag0 and bits 255:224 of a context in ctx7.
+
+3.2 Tag entries
+---------------
+
+The tag store holds one pair entry for each pair index k, at address k of both
+tag macros, laid out as in the next table. Addresses 128 to 255 are not used.
+
+=======  ==================  ==========================================
+Bits     Field               Content
+=======  ==================  ==========================================
+31:0     a_address           address of endpoint A
+63:32    b_address           address of endpoint B
+79:64    a_port              TCP port of endpoint A
+95:80    b_port              TCP port of endpoint B
+97:96    tap                 tap port bits 2:1
+98       o0                  orientation of direction 0
+99       valid0              direction 0 in use
+100      valid1              direction 1 in use
+127:101  zero                written as 0
+=======  ==================  ==========================================
+
+3.3 Context word
+----------------
+
+The 256-bit context holds the parser's state of one stream between segments.
+Its planned layout is given in the next table, and the context loop RTL may
+refine it within the 256 bits. Only one CRC is open at a segment boundary, so
+one field serves both digests.
+
+=======  ====================  ===========================================================
+Bits     Field                 Content
+=======  ====================  ===========================================================
+31:0     expected_seq          sequence number E of the next segment
+35:32    region                BHS, AHS, digests, data, padding, hunt or skip
+59:36    bytes_left            bytes left in the region, or marker-free bytes to skip
+91:60    crc                   open CRC32C
+117:92   partial               up to three bytes of a field and their count
+124:118  opcode_final          opcode, I and F
+132:125  ahs_length            TotalAHSLength
+156:133  data_length           DataSegmentLength
+188:157  task_tag              ITT
+220:189  buffer_offset         BufferOffset
+228:221  flags                 descriptor flags gathered so far
+249:229  marker_position       position of the stream within the marker interval
+255:250  spare
+=======  ====================  ===========================================================
+
+Sequence and task actions take place at the byte that completes their field
+(interface datasheet, sections 5.4 and 5.5), so a header split across
+segments carries only one partial field, the DataSN byte between bytes 39 and
+43, and the fields that the descriptor needs. Holding StatSN, ExpCmdSN and
+MaxCmdSN until the BHS ends would need about 95 bits more than the word has.
+
+3.4 Sequence and task words
+---------------------------
+
+The 96-bit sequence word of each stream is laid out as in the interface
+datasheet (section 5.4): exp_cmd_sn in bits 31:0 (seq0), max_cmd_sn in 63:32
+(seq1), next_stat_sn in 94:64 and learned in bit 95 (seq2).
+
+The 64-bit task word holds the fields in the next table. Their order within
+the word is the task tracker's.
+
+==================  =====  ==========================================
+Field               Bits   Content
+==================  =====  ==========================================
+valid               1      slot in use
+initiator stream    8      key, part 1
+task tag 31:8       24     key, part 2 (ITT[7:0] is in the slot)
+expected DataSN     8      bits 7:0 of the next DataSN
+expected offset     23     bits 22:0 of the next BufferOffset
+==================  =====  ==========================================
+
+4. Context loop
+===============
+
+4.1 Write-back buffer
+---------------------
+
+The stream state is 352 bits, the context and the sequence word together. It
+is read at LK3 on port A by stream index and written at WB on port B. A
+segment's updated state must reach the next segment of its stream within 7
+cycles, from its read at LK3 (t+3) to the first cycle whose read sees its
+write (t+10). The write-back buffer covers that window.
+
+The buffer has ``WB_ENTRIES`` entries, each holding a stream index, a filled
+bit and a 352-bit state. A segment takes a free entry when its first beat is
+accepted, marks it with its stream at CX2, fills it with its final state at
+the PA3 of its last beat, and writes it to the macros at WB.
+
+At CX2 the segment's stream index is compared with all entries, and the state
+comes from the newest entry of the stream, else from the macros. A new or
+evicted stream, known since LK3, takes the initial state instead. This match
+and select is fixed to one cycle.
+
+4.2 Entry lifetime and segment spacing
+--------------------------------------
+
+For a segment of N beats accepted from cycle t, the last beat's write is
+issued at WB in t+N+8. The two ports have no conflict handling. A read issued
+in that cycle returns undefined data, and only reads from t+N+9 on see the
+write. Those are the reads of segments accepted from t+N+6 on, since LK3
+is three cycles after IN. Segments accepted from t to t+N+5 must find the
+entry, which is therefore held for N + 6 cycles (from the first beat until six
+cycles after the last). At CX2 the same span runs from t+5 to t+N+10.
+
+A one-beat segment holds its entry for 7 cycles. With segments s cycles
+apart, ceil(7 / s) entries are in use at once, which stays within the buffer
+when s is at least ceil(7 / ``WB_ENTRIES``). The spacing never goes below 2
+cycles, because each segment needs two cycles of the single-port tag macros
+(its read and a possible write) and two of port A on the sequence macros (its
+own word and its partner's). The ingress therefore admits a new segment every
+max(2, ceil(7 / ``WB_ENTRIES``)) cycles. A segment of N beats back to back
+needs ceil((N + 6) / N) entries, and longer segments reach one beat a cycle.
+The results are given in the next table.
+
+==========  ================  ================================
+WB_ENTRIES  Segment spacing   Shortest segment at one beat
+            (cycles)          a cycle (beats)
+==========  ================  ================================
+3           3                 3
+4           2                 2
+5           2                 2
+6           2                 2
+==========  ================  ================================
+
+The ingress also holds a first beat while no entry is free, which covers any
+mix of segment lengths.
+
+4.3 Applying the state
+----------------------
+
+The state selected at CX2 is applied at PA1, where marker removal needs the
+marker position. The entry that a segment selects may not be filled yet, and
+two cases cover it. Let the previous segment of the stream have its last beat
+in cycle a, and the next segment enter in cycle b.
+
+- If b is a+1 or a+2, with only bubbles between, the segment continues from
+  the parser's own state in PA1 and PA2, as if the two segments were one. Its
+  PA1 (a+7 or a+8) meets the earlier segment in PA2 or PA3, before the entry
+  is filled.
+- If b is a+3 or later, its PA1 (a+9 or later) comes after the earlier
+  segment's PA3 (a+8), and the entry is filled. A segment of another stream
+  between the two always makes b at least a+3.
+
+4.4 Tag lookup and the pending write
+------------------------------------
+
+A segment reads tag entry k at LK1 and compares it at LK3 as the interface
+datasheet (section 4.2) describes. A new pair, a new direction and an eviction
+write the entry. Reads have priority on the single port, and the write waits
+in a one-entry pending register for the next cycle without a read. Reads are
+at least two cycles apart, so the write waits at most one cycle.
+
+The written entry is also kept in a comparison register until all reads
+issued before the write have passed LK3. At LK3 a segment compares with that
+register ahead of the macro data, and the register wins when it holds the
+same pair index. Segment B of a new stream, entering 2 or 3 cycles after its
+first segment A, reads the tag before A's write lands but reaches LK3 after
+the pending register has emptied. Without the comparison window B would find
+no valid direction and restart the stream, cutting the PDU that A began.
+
+4.5 Partner streams
+-------------------
+
+The pair index k is hashed from the canonical order of the four-tuple and
+the tap, and it is the same for both directions of a connection. With the
+stream index S = {k, d}, both directions share tag entry k and the partner of
+stream S is S ^ 1. Two streams are linked while both valid bits of their
+entry are set, and an eviction ends the link for both directions. An entry
+for each stream, holding a partner index, kept the link after the partner's
+entry was evicted, and a command could then be checked against an unrelated
+connection's window. The pair entry needs no stored index and cannot hold a
+stale link. It uses only 128 of the 256 tag addresses, and two connections
+whose pair index collides evict each other.
+
+Each stream writes only its own sequence word. A command on S is checked
+against the window and StatSN in the word of S ^ 1, which is read on port A in
+the cycle after LK3 (left free by the two-cycle spacing) and matched against
+the buffer by index S ^ 1 one cycle after CX2. An earlier partner segment has
+its last beat at least one cycle ahead of this segment's first beat. Its entry
+is therefore filled by the PA3 in which a command's check uses it.
+
+4.6 Task slots
+--------------
+
+The 256 task slots are addressed by ITT[7:0] XOR the PDU's initiator stream,
+which is S for an initiator PDU and S ^ 1 for a target PDU. Keying by the
+initiator stream puts a task's command, its data in both directions and its
+status on one slot, so that the status, which arrives on the target stream,
+finds and frees the slot that the command opened. Tags issued in order by one
+initiator take distinct slots. The word keeps the rest of the key and a valid
+bit, and a collision is always flagged. DataSN and the offset are kept as
+8-bit and 23-bit check fields. An error is then missed only when it is a
+multiple of 256 PDUs or 8 MiB.
+
+The slot is read at PA1 of each segment whose context holds a complete ITT,
+and again when the ITT completes inside a segment. ITT ends at byte 19 and
+DataSN at byte 39, at least two beats later, and the slot's data is at PA3
+before DataSN completes. The word is written at byte 19 for a command or a
+status and at byte 43 for a data PDU. A two-entry
+forwarding register covers PDUs of one slot that come closer than the
+store's 4-cycle loop from read to write.
+
+5. Descriptor FIFO
+==================
+
+The pipeline does not stall, and the FIFO must take all descriptors that the
+accepted beats can still produce once admission stops. A beat accepted in
+cycle t reaches the FIFO in t+9. The stop is made from the registered free
+count and registered again ahead of ``s_axis_tready``, which adds two cycles,
+and the skid buffer holds one more beat. When the stop reaches the port, up to
+12 accepted beats have therefore not yet written their descriptors, and the
+RTL must keep it at that.
+
+A beat can end at most one PDU, because a PDU has at least the 48 bytes of its
+BHS. Ends within one segment are at least six beats apart, and segments start
+at least two cycles apart. The segments that start among 12 beats can
+therefore end at most 6 PDUs in them, and one more PDU can end in a segment
+that started earlier, so at most 7 ends are in flight. Admission therefore stops
+while fewer than 8 of the 12 entries are free, and at least one entry stays
+free whatever ``m_axis_tready`` does.
+
+The stop acts on each beat, also inside a segment. A long segment ends a PDU
+once in six beats (a 1,440-byte segment of thirty 48-byte PDUs), and a stop
+that only held the next segment let such a segment overflow the FIFO while the
+output stalled. The four entries above the stop let descriptors queue without
+stopping the input. Steady traffic brings at most one descriptor every two
+cycles, and they ride out an output stall of about eight cycles.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks and modes
+--------------------
+
+``clk`` is the core clock, 7.27 ns. ``reg_clk`` is ``clk`` divided by two
+outside the block, 14.54 ns, with its rising edges on rising edges of
+``clk``. It is declared as a generated clock of ``clk`` on its port. Each
+transfer between the domains is then a timed synchronous path and needs no
+synchronizer. The skew between the two ports is bounded to 0.1 ns (Magpie-PDR
+integration notes, section 2), applied as a source latency of -0.1 to +0.1 ns
+on ``reg_clk`` in every mode. Setup uncertainty is 0.22 ns, hold uncertainty
+50 ps, and 5% derates apply early and late to cells and nets.
+
+Events are counted in the core domain, where no one-cycle pulse can fall
+between register clock edges. A request from the register domain lasts one
+whole ``reg_clk`` cycle and is made into one ``clk`` pulse. The core copy of
+the configuration is loaded on the ``clk`` cycle that ends with a ``reg_clk``
+edge while the register domain is out of reset.
+
+The three modes are named as in the next table in the constraints, the limits
+and the reports.
+
+=========  ==============================  ==================================================
+Mode       Clocks                          Case analysis
+=========  ==============================  ==================================================
+func       clk 7.27 ns, reg_clk 14.54 ns   test_mode 0, scan_en 0, macro BIST enables 0
+mbist      as func                         test_mode 0, scan_en 0, macro BIST enables 1
+shift      clk and reg_clk 40 ns           test_mode 1, scan_en 1
+=========  ==============================  ==================================================
+
+The port budgets leave the time in the next table inside the block, after the
+0.22 ns uncertainty. Every functional input and output is registered inside
+the block.
+
+===============================  ==========  =======  ==============  ==============
+Ports                            Clock       Outside  Inside, input   Inside, output
+===============================  ==========  =======  ==============  ==============
+``s_axis_*``, ``m_axis_*``       clk         2.9 in,  4.15 ns         3.45 ns
+                                             3.6 out
+``s_axil_*``, ``irq``            reg_clk     6.5 ns   7.82 ns         7.82 ns
+every port in shift              40 ns       12 ns    27.78 ns        27.78 ns
+===============================  ==========  =======  ==============  ==============
+
+6.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each
+passes a two-stage synchronizer on its domain's clock for both assertion and
+release. The synchronized reset is the asynchronous reset of that domain's
+flops and changes only on the domain's clock edges. In ``test_mode`` the
+port drives the reset directly.
+
+Assertion goes through the synchronizer as well as release because the
+domains share timed paths. A ``reg_rst_n`` asserted straight into the flops
+cleared CTRL between ``reg_clk`` edges, while the core's configuration copy,
+loaded on a ``clk`` edge and timed only from ``reg_clk`` launches, could
+capture the changing value. Through the synchronizer each register changes on
+an edge of its clock. This needs both clocks to run while a reset is applied,
+which the interface datasheet (section 3.1) requires.
+
+The minimum lengths follow from the synchronizer. The first edge after the
+port changes may miss it, two edges move the level through both stages, and
+one more edge is kept as margin. A reset must therefore last 4 cycles of its
+clock, as the next table gives. The synchronized reset clears the flops
+asynchronously and needs no further cycles, and the core's sweep runs after
+release.
+
+=============  ======================  ==========  ================================================
+Reset          Minimum length          In ns       Clears
+=============  ======================  ==========  ================================================
+``rst_n``      4 ``clk`` cycles        29.1        pipeline, write-back buffer, descriptor FIFO,
+                                                   counters, configuration copy, BIST and power
+                                                   state, then tag and task valid bits by the sweep
+``reg_rst_n``  4 ``reg_clk`` cycles    58.2        AXI4-Lite slave, configuration registers,
+                                                   interrupt status and enable
+=============  ======================  ==========  ================================================
+
+A reset of one domain alone leaves the other running, as the interface
+datasheet (section 3.2) specifies at the ports.
+
+- ``rst_n`` alone holds ``s_axis_tready`` and ``m_axis_tvalid`` low and loses
+  the descriptors in the FIFO. After release, a sweep of 256 cycles writes
+  zero to all addresses of the tag and task macros, and admission stays closed
+  until it ends. Context and sequence words are not cleared, because a stream
+  that is new after the sweep takes the initial state. Core registers answer
+  SLVERR during the reset and the sweep, and the configuration copy is
+  reloaded when the reset ends. The register domain goes on answering.
+- ``reg_rst_n`` alone holds the AXI4-Lite ready signals and ``irq`` low and
+  returns the configuration registers to their reset values. The core keeps
+  its configuration copy until the register domain is out of reset, then
+  loads the reset values, which apply from the next segment. Traffic,
+  descriptors and counters go on.
+
+6.3 Sleep and wake-up
+---------------------
+
+After 32 idle cycles (interface datasheet, section 3.3) ``power_ctrl`` drops
+the enable of the root clock gates, which stops the pipeline's clocks. The
+ingress input register, power control and the register bank stay on the
+free-running clock. Traffic can then wake the core, and statistics can be
+polled while it sleeps.
+
+When ``s_axis_tvalid`` rises in cycle c, ``s_axis_tready`` stays low in c,
+c+1 and c+2. These cycles cover the input register, power control and the
+enable register beside each root gate, and the gated clocks give their first
+edge by the end of c+3, when the first beat can be accepted. The enable
+registers are fed from the registered ``s_axis_tvalid``, never from the port,
+because they are clocked 1.3 to 1.5 ns ahead of the leaf registers and would
+put a port register far outside the 300 ps allowed around the mean clock
+arrival.
+
+Idle power (no traffic, counters polled) must stay at most 15% of the
+full-load cell power, with at least 90% of the flops behind clock gates.
+Register-level gates come from synthesis.
+
+7. Test
+=======
+
+7.1 Memory BIST
+---------------
+
+A BIST start closes admission, waits until no segment is in the pipeline,
+holds all memory enables low for one cycle on each side of the change of the
+macros' BIST enables (the macros forbid an access there), and then runs
+March C- on all 15 macros at once at the core clock through their BIST ports.
+The two-port macros write on port B and read on port A. A collar beside each macro
+compares the whole read word two cycles after the read and keeps a sticky
+fail bit. After the run the initialization sweep clears the tag and task
+valid bits, so that nothing left by the march can be taken for a stream or a
+task.
+
+March C- makes 10 accesses an address, 2,560 for 256 addresses, one a cycle
+on all macros. A run takes about 2,570 cycles or 18.7 us, plus the drain and
+the 256-cycle sweep. Half of the accesses are writes. At the kit's
+typical energies (26.0 pJ a two-port read, 33.4 pJ a write, 49.6 and 63.4 pJ
+on a tag macro) the macros then draw about 69 mW (estimate), 1.3 times their
+draw under the workload. The grid allows 1.25 times 80 mW (section 9), which
+leaves about 31 mW for the logic during a run. No run measures this yet.
+
+With INJECT set, one collar inverts bit 0 of its expected data, so that
+exactly that macro fails.
+
+7.2 Scan
+--------
+
+Every flop is replaced by a scan flop and stitched by placement into 8 chains
+of at most 1,000 flops, between ``scan_in[7:0]`` and ``scan_out[7:0]``. A
+lockup latch is placed wherever a chain passes between ``clk`` and
+``reg_clk`` flops, and no chain ends on the first stage of a synchronizer. The
+macros are not scanned, and their capture registers are. Every clock gate is
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``, and ``test_mode``
+bypasses the reset synchronizers. Shift runs at 25 MHz, and a chain of 1,000
+flops loads in 40 us.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The outline follows from the area at the required starting utilization of
+53% (cells and macros over core), with a 3:2 width to height. The figures in
+the next table use an estimate of 0.62 mm2 of cells. The outline is fixed at
+RTL freeze from the synthesized area.
+
+=====================  ===========================================================
+Item                   Value
+=====================  ===========================================================
+Two-port macros        13 x 702.83 x 136.97 um = 1.251 mm2
+Single-port macros     2 x 784.48 x 118.78 um = 0.186 mm2
+Macros                 1.438 mm2
+Cells (estimate)       0.62 mm2
+Core                   (0.62 + 1.438) / 0.53 = 3.88 mm2, 2,413 x 1,609 um
+Die                    about 2,440 x 1,630 um
+=====================  ===========================================================
+
+8.2 Macro placement
+-------------------
+
+The macros stand in three columns, one for each stage of the data flow, in
+stacks along the north and south edges, as the next table lists from the edge
+towards the middle. A logic band runs west to east between the stacks. Each
+stack faces its pins towards the band, so north stacks are R0 and south
+stacks are MX. Stacked macros have 60 um channels between them for pins,
+capture registers and BIST collars, and the columns have channels of about
+100 um.
+
+=======  ======================  ==================  =================================
+Column   North stack             South stack         Logic beside it in the band
+=======  ======================  ==================  =================================
+West     seq0, seq1, tag0        seq2, tag1          ingress, lookup
+Middle   ctx0, ctx1, ctx2        ctx3, ctx4          context loop, parser
+East     ctx5, ctx6, task0       ctx7, task1         parser, task tracker, egress
+=======  ======================  ==================  =================================
+
+The west column is 784 um wide (the tag macros) and the others 703 um. With
+the outer columns at the core's edges, 2,413 - 784 - 2 x 703 = 223 um remain
+for the two column channels, about 110 um each. The north stacks are at most 3 x 137 + 2 x 60 = 531 um
+tall and the south stacks 2 x 137 + 60 = 334 um, which leaves a band of
+1,609 - 531 - 334 = 744 um. The band holds 1.8 mm2, and the estimated cells
+fill 35% of it before scan, the clock tree, repair buffers and spare cells.
+
+8.3 Pins
+--------
+
+The pins are placed by side as in the next table.
+
+=======================================  =====  =====  ==================================================
+Ports                                    Side   Pins   Place
+=======================================  =====  =====  ==================================================
+``s_axis_*``                             west   206    spread over the band's height, about 3.6 um apart
+``m_axis_*``                             east   130    spread over the band's height, about 5.7 um apart
+``s_axil_*``, ``irq``, clocks, resets,   south  129    in the two column channels
+``test_mode``, ``scan_*``
+=======================================  =====  =====  ==================================================
+
+The register bank and the BIST controller are placed at the band's south side
+between the two column channels, close to the south pins. The beat stays
+inside the band.
+
+8.4 Routing over and between the macros
+---------------------------------------
+
+The macros use Metal1 to Metal4. Over a macro only Metal5 (east-west) and
+TopMetal1 (north-south) are free, and wires crossing a stack towards the band
+can use only TopMetal1. A two-port macro is 703 um wide, which is 214 tracks
+at the 3.28 um pitch, and about 154 remain after the grid's straps. A
+two-port macro has about 85 signal wires in use (two 8-bit addresses, 32 data
+bits in and 32 out, and the enables). The two outer macros of a north stack
+bring about 170, more than the tracks. The global router counts about
+308 tracks there, and only detailed routing would show the shortage.
+
+The data and enables of each outer macro therefore leave through the 60 um
+gap that its pins face, on Metal3 and Metal5 (142 tracks each at 0.42 um),
+and run down the column channels on Metal2 and Metal4 (at least 208 tracks
+each at 0.48 um in 100 um), with a full cycle from their capture registers.
+The north half of a column channel carries the buses of at most three outer
+macros, about 200 wires against at least 416 tracks. TopMetal1 over the stacks carries only the grid, the
+clock, the BIST broadcast and the addresses.
+
+9. Power grid
+=============
+
+Signals and supplies use Metal1 to TopMetal1, and the block draws nothing on
+TopMetal2, where the chip's trunks run. Metal1 followpins are tied to
+TopMetal1 straps running north to south, and Metal5 straps running east to
+west join the straps and cross the macros' Metal4 supply pins. The block's
+only supply pins are 30 x 30 um TopMetal1 pads at five tap sites for each
+rail, at 1/6, 1/2 and 5/6 of the width on the north edge and at 1/3 and 2/3
+on the south edge. Decap fills the free sites left after the spare cells.
+
+The static IR drop must stay within 2% per rail at 1.25 times the workload's
+power, which is 1.6% at the workload's power (19.2 mV at 1.2 V). The first
+estimate of full-load power is 80 mW, to be replaced by the power of the
+workload run. Its SRAM part is worked out in the next table at one segment
+every two cycles (68.75 million a second) from the kit's typical energies.
+
+=================================  ========  ==========  ========
+Access a segment                   Count     Energy      pJ
+=================================  ========  ==========  ========
+Tag read                           2         49.6 pJ     99
+Context and sequence read          11        26.0 pJ     286
+Context and sequence write         11        33.4 pJ     367
+Total                                                    753
+=================================  ========  ==========  ========
+
+This gives 753 pJ x 68.75 MHz = 52 mW (estimate). Partner and task reads are
+left out, and made for each segment they would add about 9 mW. At 1.25 times
+80 mW, 100 mW at 1.2 V is 83 mA a rail, or about 16.7 mA at each of the five
+taps if they share it evenly (estimate).
+
+10. Clock tree
+==============
+
+The clock enters at the south edge and runs up a column channel to a root
+buffer at the band's centre. A trunk along the band feeds one root clock gate
+for each unit (ingress pipeline, lookup, context loop, parser, task tracker,
+egress). Each root gate's enable comes from a register placed beside it and
+clocked from the same point of the tree. The gate sees the clock 1.3 to 1.5 ns
+before the leaf registers. An enable launched from a leaf register would
+lose that much of the cycle, while one from the register beside it settles
+well within the cycle. The ``reg_clk`` tree is small, rooted at its south pin
+and balanced to the leaves of the ``clk`` tree. Registers on port paths sit
+within 300 ps of the mean clock arrival.
+
+The macros' input hold is 0.85 to 1.2 ns at the slow corner, longer than a
+register's clock to output and a short wire. With the macros clocked together
+with the registers, about 2,500 macro input pins would miss hold by up to
+about 0.65 ns. The macros' clock pins are therefore driven from an earlier
+point of the tree, about 0.7 ns ahead of the registers. This also gives the
+read more time, 7.27 - 0.22 - 5.32 + 0.7 = 2.43 ns for the wire to the
+capture register and its setup, before derates, while the inputs of the
+macros give up 0.7 ns of their setup slack.
