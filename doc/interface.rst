@@ -129,9 +129,9 @@ A reset of the register domain alone:
 3.3 Sleep and wake-up
 ---------------------
 
-The pipeline clocks are stopped after 32 consecutive cycles in which no beat
-was accepted, no segment is in the pipeline, the descriptor FIFO is empty and
-neither BIST nor the sweep runs. STATUS.ASLEEP is then 1. The input register
+The pipeline clocks are stopped after 32 consecutive cycles in which
+``s_axis_tvalid`` was low, no segment is in the pipeline, the descriptor FIFO
+is empty and neither BIST nor the sweep runs. STATUS.ASLEEP is then 1. The input register
 and the register bank keep running.
 
 If ``s_axis_tvalid`` rises in cycle c while the core is asleep,
