@@ -5,7 +5,7 @@ include = "signoff/magpie_pdr.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
 gds   = "build/flow/final.gds"
 
@@ -14,15 +14,15 @@ gds   = "build/flow/final.gds"
 # ---------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/magpie_pdr_func.sdc"]
+sdc  = ["constraints/func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/magpie_pdr_mbist.sdc"]
+sdc  = ["constraints/mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/magpie_pdr_shift.sdc"]
+sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------
 # Macros

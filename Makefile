@@ -1,0 +1,132 @@
+# ---------------------------------------------------------------
+# Makefile   Magpie-PDR flow through placement
+# ---------------------------------------------------------------
+SHELL       := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_TOP := magpie_pdr
+BUILD      := build/flow
+STAMPS     := $(BUILD)/stamps
+REPORTS    := $(BUILD)/reports
+LOGS       := $(BUILD)/logs
+
+RTL        := rtl/magpie_pkg.sv $(filter-out rtl/magpie_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC        := $(sort $(wildcard constraints/*.sdc))
+LIBRARIES  := flow/libraries.tcl flow/checks.tcl
+MODES      := func mbist shift
+REPORTED   := func mbist
+
+export DESIGN_TOP
+export FLOW_DIR        := $(BUILD)
+export FLOW_THREADS    := 8
+export CLOCK_PERIOD_PS := 7270
+export RTL_FILES       := $(RTL)
+
+OPENROAD := openroad -no_init -exit
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ---------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------
+# A stamp is rewritten only when the hash of its file changes, so a
+# stage reruns on new content and never on a new date alone.
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+# Runs one stage into its log, records its time and fails on an SDC
+# name that matches nothing, which OpenSTA only warns about.
+define run_stage
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if ! { $(2); } > $(LOGS)/$(1).log 2>&1; then tail -20 $(LOGS)/$(1).log; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt
+	@if grep -E "STA-[0-9]+\].* not found|^Warning: .* not found" $(LOGS)/$(1).log; then \
+	  echo "$(1): an SDC name matches nothing"; exit 1; fi
+endef
+
+# ---------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------
+$(BUILD)/synth.v: $(call stamp,$(RTL) flow/synth.tcl)
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+$(BUILD)/floorplan.odb: $(call stamp,$(BUILD)/synth.v flow/floorplan.tcl $(LIBRARIES))
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/scan.odb: $(call stamp,$(BUILD)/floorplan.odb flow/scan.tcl $(LIBRARIES))
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/pdn.odb: $(call stamp,$(BUILD)/scan.odb flow/pdn.tcl $(LIBRARIES))
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/global_place.odb: $(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl $(LIBRARIES) $(SDC))
+	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(BUILD)/detail_place.odb: $(call stamp,$(BUILD)/global_place.odb flow/detail_place.tcl $(LIBRARIES))
+	$(call run_stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+# ---------------------------------------------------------------
+# Constraint checks and reports
+# ---------------------------------------------------------------
+$(REPORTS)/check_setup_%.txt: $(call stamp,$(BUILD)/global_place.odb flow/check_sdc.tcl $(LIBRARIES) $(SDC))
+	$(call run_stage,check_sdc_$*,MODE=$* STAGE=global_place $(OPENROAD) flow/check_sdc.tcl)
+
+# An endpoint fails only when no mode times it
+$(REPORTS)/unconstrained.txt: $(MODES:%=$(REPORTS)/check_setup_%.txt)
+	@sort $(REPORTS)/unconstrained_$(firstword $(MODES)).txt > $@
+	@for mode in $(wordlist 2,9,$(MODES)); do \
+	  sort $(REPORTS)/unconstrained_$$mode.txt | comm -12 $@ - > $@.next; mv $@.next $@; done
+	@if [ -s $@ ]; then echo "endpoints unconstrained in every mode:"; head $@; rm $@; exit 1; fi
+	@echo "every endpoint is timed in some mode"
+
+$(REPORTS)/timing_%.txt: $(call stamp,$(BUILD)/detail_place.odb flow/report_timing.tcl $(LIBRARIES) $(SDC))
+	$(call run_stage,timing_$*,MODE=$* $(OPENROAD) flow/report_timing.tcl)
+
+$(REPORTS)/floorplan_%.txt: $(call stamp,$(BUILD)/%.odb $(BUILD)/floorplan.odb scripts/check_floorplan.tcl)
+	$(call run_stage,check_floorplan_$*,CHECK_DB=$(BUILD)/$*.odb $(OPENROAD) scripts/check_floorplan.tcl)
+	@cp $(LOGS)/check_floorplan_$*.log $@
+
+$(BUILD)/detail_place.png: $(call stamp,$(BUILD)/detail_place.odb flow/picture.py)
+	@echo "read_db $(BUILD)/detail_place.odb; write_def $(BUILD)/detail_place.def" > $(BUILD)/write_def.tcl
+	$(call run_stage,picture,$(OPENROAD) $(BUILD)/write_def.tcl && klayout -zz -r flow/picture.py \
+	  -rd def_file=$(BUILD)/detail_place.def -rd png_file=$@ \
+	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd layer_props=$(PLATFORM)/sg13g2.lyp \
+	  -rd cell_layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds" \
+	  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef")
+
+# ---------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------
+.PHONY: synth floorplan scan pdn global_place detail_place ci-flow place picture model bench clean FORCE
+
+synth:        $(BUILD)/synth.v
+floorplan:    $(BUILD)/floorplan.odb
+scan:         $(BUILD)/scan.odb
+pdn:          $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+detail_place: $(BUILD)/detail_place.odb
+picture:      $(BUILD)/detail_place.png
+
+ci-flow: $(BUILD)/global_place.odb $(REPORTS)/unconstrained.txt $(REPORTS)/floorplan_global_place.txt
+
+place: $(BUILD)/detail_place.odb $(REPORTED:%=$(REPORTS)/timing_%.txt) $(REPORTS)/floorplan_detail_place.txt
+	@grep -h -A1 "^worst slack" $(REPORTED:%=$(REPORTS)/timing_%.txt)
+
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/magpie_pdr.toml --only lock,design,bench --out build/signoff/bench
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
