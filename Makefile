@@ -71,6 +71,9 @@ $(BUILD)/global_place.odb: $(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl $
 $(BUILD)/detail_place.odb: $(call stamp,$(BUILD)/global_place.odb flow/detail_place.tcl $(LIBRARIES))
 	$(call run_stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
 
+$(BUILD)/resized.odb: $(call stamp,$(BUILD)/detail_place.odb flow/repair_timing.tcl $(LIBRARIES) $(SDC))
+	$(call run_stage,repair_timing,$(OPENROAD) flow/repair_timing.tcl)
+
 # ---------------------------------------------------------------
 # Constraint checks and reports
 # ---------------------------------------------------------------
@@ -85,8 +88,11 @@ $(REPORTS)/unconstrained.txt: $(MODES:%=$(REPORTS)/check_setup_%.txt)
 	@if [ -s $@ ]; then echo "endpoints unconstrained in every mode:"; head $@; rm $@; exit 1; fi
 	@echo "every endpoint is timed in some mode"
 
-$(REPORTS)/timing_%.txt: $(call stamp,$(BUILD)/detail_place.odb flow/report_timing.tcl $(LIBRARIES) $(SDC))
+$(REPORTS)/timing_%.txt: $(call stamp,$(BUILD)/resized.odb flow/report_timing.tcl $(LIBRARIES) $(SDC))
 	$(call run_stage,timing_$*,MODE=$* $(OPENROAD) flow/report_timing.tcl)
+
+$(REPORTS)/clock_gating.txt: $(call stamp,$(BUILD)/resized.odb flow/clock_gating.tcl)
+	$(call run_stage,clock_gating,$(OPENROAD) flow/clock_gating.tcl)
 
 $(REPORTS)/floorplan_%.txt: $(call stamp,$(BUILD)/%.odb $(BUILD)/floorplan.odb scripts/check_floorplan.tcl)
 	$(call run_stage,check_floorplan_$*,CHECK_DB=$(BUILD)/$*.odb $(OPENROAD) scripts/check_floorplan.tcl)
@@ -105,7 +111,8 @@ $(BUILD)/detail_place.png: $(call stamp,$(BUILD)/detail_place.odb flow/picture.p
 # ---------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------
-.PHONY: synth floorplan scan pdn global_place detail_place ci-flow place picture model bench clean FORCE
+.PHONY: synth floorplan scan pdn global_place detail_place repair_timing ci ci-function ci-flow ci-early \
+        place picture model bench clean FORCE
 
 synth:        $(BUILD)/synth.v
 floorplan:    $(BUILD)/floorplan.odb
@@ -113,15 +120,39 @@ scan:         $(BUILD)/scan.odb
 pdn:          $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 detail_place: $(BUILD)/detail_place.odb
+repair_timing: $(BUILD)/resized.odb
 picture:      $(BUILD)/detail_place.png
 
 ci-flow: $(BUILD)/global_place.odb $(REPORTS)/unconstrained.txt $(REPORTS)/floorplan_global_place.txt
 
-place: $(BUILD)/detail_place.odb $(REPORTED:%=$(REPORTS)/timing_%.txt) $(REPORTS)/floorplan_detail_place.txt
-	@grep -h -A1 "^worst slack" $(REPORTED:%=$(REPORTS)/timing_%.txt)
+place: $(BUILD)/resized.odb $(REPORTED:%=$(REPORTS)/timing_%.txt) $(REPORTS)/clock_gating.txt \
+       $(REPORTS)/floorplan_resized.txt
+	@for mode in $(REPORTED); do echo "$$mode"; grep -h "negative slack" $(REPORTS)/timing_$$mode.txt; done
+	@grep -h "^share" $(REPORTS)/clock_gating.txt
 
 model:
 	$(MAKE) -C model
+
+# ---------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------
+# Every step runs even when an earlier one fails, and the target
+# fails if any did.
+CI_STEPS := ci-function ci-flow ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/magpie_pdr.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-early: $(BUILD)/global_place.odb
+	signoff run signoff/magpie_pdr.toml --early $(BUILD)/global_place.odb --out build/signoff/early
 
 bench:
 	signoff run signoff/magpie_pdr.toml --only lock,design,bench --out build/signoff/bench

@@ -90,7 +90,7 @@ foreach row [$block getRows] {
 }
 
 # Global placement may still overlap the keep-outs, legal placement not
-if {[string match *detail_place* $::env(CHECK_DB)]} {
+if {![string match *global_place* $::env(CHECK_DB)]} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set macro [keep_out_of [$inst getBBox]]
