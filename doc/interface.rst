@@ -323,13 +323,24 @@ opcodes take actions.
 ===========  ===============================  ==================================================
 BHS byte     PDU                              Action
 ===========  ===============================  ==================================================
-27           SCSI Response (0x21), or         next_stat_sn of S = StatSN + 1
-             Data-In (0x25) with S set
+27           target PDU that advances         next_stat_sn of S = StatSN + 1
+             StatSN (see below)
+27           R2T (0x31), Asynchronous         next_stat_sn of S = StatSN
+             Message (0x32), or NOP-In
+             (0x20) with ITT 0xFFFFFFFF
 27           SCSI Command (0x01) with I 0     window check of CmdSN against P's word
 31           any target PDU                   exp_cmd_sn of S = bytes 28 to 31
 31           SCSI Command (0x01)              ExpStatSN check against P's word
-35           any target PDU                   max_cmd_sn of S = bytes 32 to 35, learned = 1
+35           any target PDU                   max_cmd_sn of S = bytes 32 to 35
+35           target PDU that set              learned of S = 1
+             next_stat_sn at byte 27
 ===========  ===============================  ==================================================
+
+The target PDUs that advance StatSN are 0x21 to 0x24, 0x26 and 0x3F, NOP-In
+(0x20) with an ITT other than 0xFFFFFFFF, and Data-In (0x25) with S set. A
+Data-In without S carries no StatSN and leaves next_stat_sn and learned as
+they are. A sequence gap on stream S (section 5.1) clears learned of S,
+because the lost bytes may have carried window updates.
 
 The checks are made when S is linked and P's word has learned set. The window
 check sets SEQ if ``(CmdSN - exp_cmd_sn) mod 2^32`` exceeds
@@ -365,7 +376,24 @@ BHS byte  PDU                     Action
 ========  ======================  ================================================================
 
 A DataSN or offset error is missed only when it is a multiple of 256 PDUs or
-of 8 MiB.
+of 8 MiB. Each task has one expected DataSN, so a target that starts the
+Data-Out DataSN afresh for each R2T, or a bidirectional task, is flagged
+DATASN.
+
+5.6 Limits of the checks
+------------------------
+
+The checks follow from the rules above and miss or flag the cases below.
+
+- A stream that starts from its initial state in the middle of a PDU, after
+  an eviction or on a connection that was running before capture began, is
+  parsed from that byte as if a PDU began there. It does not hunt until a
+  sequence gap occurs.
+- A command that follows a lost target segment, before the gap shows on the
+  next target segment, is checked against the window learned before the loss
+  and can be flagged SEQ.
+- A sequence gap clears learned, so the partner's commands count in
+  UNCHECKED_CMDS until a target PDU that sets next_stat_sn is parsed again.
 
 6. Descriptor output
 ====================
