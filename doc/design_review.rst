@@ -108,9 +108,10 @@ the next table. R21 covers the consequences of the changes themselves.
 No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
 ====  ==============================================  ========  ======================================  ==============================
 R15   No skew bound between the clk and reg_clk       serious   A bound of 0.1 ns in the Magpie-PDR     Sign-off timing in func, mbist
-      ports. Every transfer between the domains is              integration notes (section 2), applied  and shift. Chip-level check of
-      timed as if the ports were aligned, while the             as a source latency of -0.1 to +0.1 ns  the port skew.
-      divider is outside the block, so a skew of a              on reg_clk in every mode.
+      ports. Every transfer between the domains is              integration notes (section 2), added    and shift. Chip-level check of
+      timed as if the ports were aligned, while the             to the uncertainty of every crossing    the port skew.
+      divider is outside the block, so a skew of a              in func and mbist, and applied as a
+                                                                source latency of reg_clk in shift.
       few hundred picoseconds at the ports can fail
       hold that sign-off passed.
 

@@ -41,9 +41,12 @@ The block times every transfer between ``clk`` and ``reg_clk`` as a
 synchronous path, with no synchronizer between them. The skew between the rising
 edges at the ``clk`` and ``reg_clk`` ports must therefore stay within 0.1 ns
 at every corner and in every mode, counting the divider and both trees of the
-chip. The block's constraints apply this as a source latency of -0.1 to
-+0.1 ns on ``reg_clk``. The bound is not checked inside the block and must be
-checked at chip level.
+chip. In the functional and BIST modes the block's constraints add the
+0.1 ns to the setup and hold uncertainty of every path between the two
+clocks, since a source latency on a generated clock would replace the latency
+measured through the tree. In shift, where ``reg_clk`` is a clock of its own,
+they apply it as a source latency of -0.1 to +0.1 ns. The bound is not checked
+inside the block and must be checked at chip level.
 
 3. Resets
 =========

@@ -356,8 +356,9 @@ outside the block, 14.54 ns, with its rising edges on rising edges of
 ``clk``. It is declared as a generated clock of ``clk`` on its port. Each
 transfer between the domains is then a timed synchronous path and needs no
 synchronizer. The skew between the two ports is bounded to 0.1 ns (Magpie-PDR
-integration notes, section 2), applied as a source latency of -0.1 to +0.1 ns
-on ``reg_clk`` in every mode. Setup uncertainty is 0.22 ns, hold uncertainty
+integration notes, section 2). It is added to the uncertainty of every
+crossing in func and mbist and applied as a source latency of ``reg_clk`` in
+shift. Setup uncertainty is 0.22 ns, hold uncertainty
 50 ps, and 5% derates apply early and late to cells and nets.
 
 Events are counted in the core domain, where no one-cycle pulse can fall
