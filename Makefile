@@ -161,3 +161,33 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ---------------------------------------------------------------
+# Clock tree and global route
+# ---------------------------------------------------------------
+CORNERS := flow/corners.tcl flow/checks.tcl
+
+$(BUILD)/cts.odb: $(call stamp,$(BUILD)/resized.odb flow/cts.tcl $(LIBRARIES) $(SDC))
+	$(call run_stage,cts,INPUT_DB=$(BUILD)/resized.odb OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/post_cts.odb: $(call stamp,$(BUILD)/cts.odb flow/post_cts.tcl $(CORNERS) $(SDC))
+	$(call run_stage,post_cts,INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/post_cts.tcl)
+
+# The router's overflow table is taken from its log, and the stage
+# fails while any overflow is left
+$(BUILD)/global_route.odb: $(call stamp,$(BUILD)/post_cts.odb flow/global_route.tcl $(CORNERS) $(SDC))
+	$(call run_stage,global_route,INPUT_DB=$(BUILD)/post_cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
+	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/global_route.log > $(REPORTS)/overflow.txt
+	@test -s $(REPORTS)/overflow.txt || { echo "global_route: no overflow table in the log"; rm -f $@; exit 1; }
+	@cat $(REPORTS)/overflow.txt
+	@awk '/^Total/ { if ($$NF + 0 > 0) { print "global_route: overflow left"; exit 1 } }' $(REPORTS)/overflow.txt || { rm -f $@; exit 1; }
+
+$(BUILD)/congestion.png: $(call stamp,$(BUILD)/global_route.odb flow/congestion_map.py)
+	$(call run_stage,congestion_map,klayout -zz -r flow/congestion_map.py \
+	  -rd boxes=$(BUILD)/congestion_boxes.txt -rd png_file=$@)
+
+.PHONY: cts post_cts global_route
+
+cts:          $(BUILD)/cts.odb
+post_cts:     $(BUILD)/post_cts.odb
+global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
