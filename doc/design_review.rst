@@ -19,7 +19,7 @@ their stage.
 ====  ==============================================  ========  ======================================  ==============================
 No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
 ====  ==============================================  ========  ======================================  ==============================
-R1    A new stream's segment writes its tag four      serious   Reads have priority. The write waits    +test=evictions at 4 entries.
+R1    A new stream's segment writes its tag four      serious   Reads have priority. The write waits    +test=evictions at 6 entries.
       cycles after it enters, and a segment entering            at most one cycle in a pending          The context loop model at 3
       three cycles later reads the single-port tag              register, and every read is compared    and 4 entries, since the bench
       macros in that cycle. At 3 buffer entries                 with it.                                runs only the default.

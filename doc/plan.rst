@@ -25,8 +25,11 @@ The block is one flat level, ``magpie_pdr``, in IHP SG13G2 at 137.5 MHz
 (7.27 ns at the slow corner, 1.08 V and 125 C), with about 32,000 standard
 cells and 15 SRAM macros. One beat of 8 bytes a cycle gives 1.1 GB/s against
 the 1.0 GB/s (8 Gb/s) of the four taps, a margin of 10%. The parameter
-``WB_ENTRIES`` (3 to 6, set to 4) sizes the context write-back buffer and
-sets the segment rate (section 4.2).
+``WB_ENTRIES`` (3 to 6) sizes the context write-back buffer and sets the
+segment rate (section 4.2). Four entries give the required rate. The first
+synthesis gave 28,646 cells at 3 entries, 28,599 at 4, 29,471 at 5 and 30,351
+at 6, so the parameter is set to 6, the value nearest the planned 32,000
+cells.
 
 2. Units and pipeline
 =====================
@@ -139,27 +142,30 @@ Bits     Field               Content
 3.3 Context word
 ----------------
 
-The 256-bit context holds the parser's state of one stream between segments.
-Its planned layout is given in the next table, and the context loop RTL may
-refine it within the 256 bits. Only one CRC is open at a segment boundary, so
-one field serves both digests.
+The 256-bit context holds the parser's state of one stream between segments,
+laid out as in the next table. Bits 150 to 0 have fixed meanings. Bits 207 to
+151 are shared by phase: while a BHS is in progress they hold the header
+position, the field being assembled and the DataSN byte, after the BHS the
+bytes left in the region and the buffer offset, and while the stream hunts the
+marker bytes seen and the bytes to skip. Only one CRC is open at a segment
+boundary, so one field serves both digests.
 
 =======  ====================  ===========================================================
 Bits     Field                 Content
 =======  ====================  ===========================================================
 31:0     expected_seq          sequence number E of the next segment
-35:32    region                BHS, AHS, digests, data, padding, hunt or skip
-59:36    bytes_left            bytes left in the region, or marker-free bytes to skip
-91:60    crc                   open CRC32C
-117:92   partial               up to three bytes of a field and their count
-124:118  opcode_final          opcode, I and F
-132:125  ahs_length            TotalAHSLength
-156:133  data_length           DataSegmentLength
-188:157  task_tag              ITT
-220:189  buffer_offset         BufferOffset
-228:221  flags                 descriptor flags gathered so far
-249:229  marker_position       position of the stream within the marker interval
-255:250  spare
+32       hunt                  the stream hunts for a marker
+35:33    region                BHS, AHS, header digest, data, padding, data digest
+67:36    crc                   open CRC32C
+73:68    opcode                BHS byte 0 bits 5:0
+76:74    immediate, final, S   BHS bits I, F and S
+84:77    ahs_length            TotalAHSLength
+108:85   data_length           DataSegmentLength
+140:109  task_tag              ITT
+147:141  flags                 descriptor flags gathered so far (RESYNC and EVICT apart)
+150:148  zeros                 pad bytes that end the CRC's last beat
+207:151  shared                by phase, as above
+255:208  spare                 written 0
 =======  ====================  ===========================================================
 
 Sequence and task actions take place at the byte that completes their field
@@ -311,13 +317,12 @@ bit, and a collision is always flagged. DataSN and the offset are kept as
 8-bit and 23-bit check fields. An error is then missed only when it is a
 multiple of 256 PDUs or 8 MiB.
 
-The slot is read at PA1 of each segment whose context holds a complete ITT,
-and again when the ITT completes inside a segment. ITT ends at byte 19 and
-DataSN at byte 39, at least two beats later, and the slot's data is at PA3
-before DataSN completes. The word is written at byte 19 for a command or a
-status and at byte 43 for a data PDU. A two-entry
-forwarding register covers PDUs of one slot that come closer than the
-store's 4-cycle loop from read to write.
+The slot is read at PA1 of the beat that completes byte 19 (a command or a
+status) or byte 43 (a data PDU), and its data is at PA3, where the action is
+applied. For byte 19 the slot index comes from the compacted ITT byte itself.
+The word is written in the cycle after that PA3. A write is forwarded for
+three cycles after it is issued, which covers PDUs of one slot that come
+closer than the store's loop from read to write.
 
 5. Descriptor FIFO
 ==================
