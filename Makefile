@@ -101,7 +101,7 @@ $(REPORTS)/floorplan_%.txt: $(call stamp,$(BUILD)/%.odb $(BUILD)/floorplan.odb s
 $(BUILD)/detail_place.png: $(call stamp,$(BUILD)/detail_place.odb flow/picture.py)
 	@echo "read_db $(BUILD)/detail_place.odb; write_def $(BUILD)/detail_place.def" > $(BUILD)/write_def.tcl
 	$(call run_stage,picture,$(OPENROAD) $(BUILD)/write_def.tcl && klayout -zz -r flow/picture.py \
-	  -rd def_file=$(BUILD)/detail_place.def -rd png_file=$@ \
+	  -rd def_file=$(BUILD)/detail_place.def -rd png_file=$@ -rd png_width=2400 -rd png_height=1600 \
 	  -rd layer_map=$(PLATFORM)/sg13g2.map -rd layer_props=$(PLATFORM)/sg13g2.lyp \
 	  -rd cell_layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
 	  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds" \
@@ -122,6 +122,15 @@ global_place: $(BUILD)/global_place.odb
 detail_place: $(BUILD)/detail_place.odb
 repair_timing: $(BUILD)/resized.odb
 picture:      $(BUILD)/detail_place.png
+
+# The small picture of the README, committed under runs/
+runs/place.png: $(BUILD)/detail_place.png
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/detail_place.def -rd png_file=$@ \
+	  -rd png_width=900 -rd png_height=600 -rd layer_map=$(PLATFORM)/sg13g2.map -rd layer_props=$(PLATFORM)/sg13g2.lyp \
+	  -rd cell_layouts="$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
+	  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds" \
+	  -rd lefs="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 
 ci-flow: $(BUILD)/global_place.odb $(REPORTS)/unconstrained.txt $(REPORTS)/floorplan_global_place.txt
 

@@ -1,0 +1,27 @@
+..  ---------------------------------------------------------------
+..  runs.rst   Table of flow runs
+..  ---------------------------------------------------------------
+
+===================
+Magpie-PDR run table
+===================
+
+Each flow run that decided something is listed in the next table, with its
+record beside this file. Slack is setup at the slow corner in func, after the
+last stage reached; hold, overflow and DRC are given where the run reached the
+stage that measures them. Area is the standard-cell area without macros.
+
+==========  =========  ================  ==========  ==========  ============  ==========  =========  =============
+Run         Commit     Stage reached     WNS (ns)    TNS (ns)    Hold (ns)     Overflow    DRC        Cells (um2)
+==========  =========  ================  ==========  ==========  ============  ==========  =========  =============
+place-01    f0e5f19    detailed place    -19.090     -27,607     not run       not run     not run    708,978
+synth-01    e749b45    synthesis         -           -           -             -           -          -
+place-02    e749b45    timing repair     -1.657      -344.4      not run       not run     not run    933,897
+route-01    a1bb4aa    global route      -2.59       -809        -0.07 fast    0           not run    not kept
+place-03    2636f07    timing repair     -0.069      -0.164      not run       not run     not run    not kept
+place-04    c8a484e    timing repair     -0.752      -86.2       not run       not run     not run    854,889
+place-05    476f6c1    timing repair     0.000       0           not run       not run     not run    843,017
+==========  =========  ================  ==========  ==========  ============  ==========  =========  =============
+
+place-01 and place-02 ran on working copies of the RTL taken between
+commits, as their records say; route-01 ran on the database of place-02.
