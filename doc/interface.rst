@@ -510,8 +510,9 @@ n    Name                Counts
 7.3 Memory BIST
 ---------------
 
-Writing BIST_CTRL with START set begins a run. Admission stops, and the run
-waits until no segment is in the pipeline. Descriptors already in the FIFO
+Writing BIST_CTRL with START set begins a run. Admission stops after the
+segment in progress, if any, has been accepted whole, and the run waits until
+no segment is in the pipeline. Descriptors already in the FIFO
 still leave. Every memory enable is then held low for one cycle on each side
 of the change of the macros' BIST enables. March C- runs on all 15 macros at
 once at the core clock, through port B for writes and port A for reads on the
