@@ -19,7 +19,7 @@ their stage.
 ====  ==============================================  ========  ======================================  ==============================
 No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
 ====  ==============================================  ========  ======================================  ==============================
-R1    A new stream's segment writes its tag four      serious   Reads have priority. The write waits    +test=evictions at 6 entries.
+R1    A new stream's segment writes its tag four      serious   Reads have priority. The write waits    +test=evictions at 4 entries.
       cycles after it enters, and a segment entering            at most one cycle in a pending          The context loop model at 3
       three cycles later reads the single-port tag              register, and every read is compared    and 4 entries, since the bench
       macros in that cycle. At 3 buffer entries                 with it.                                runs only the default.
@@ -94,8 +94,9 @@ R13   At 3 entries a two-beat segment holds its       minor     The beat figure 
 R14   The locked limit of 64,000 cells lets           minor     None. The limit is a ceiling at twice   Synthesis cell count.
       synthesis reach 96,000 before the size check              the estimate, because synthesis
       fails.                                                    settings alone move the count by half.
-                                                                The plan keeps 32,000, and the README
-                                                                reports the count against it.
+                                                                The first synthesis set the planned
+                                                                size to 28,600, and the README reports
+                                                                the count against the estimate.
 ====  ==============================================  ========  ======================================  ==============================
 
 2. Review of the changed plan

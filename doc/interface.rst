@@ -17,7 +17,7 @@ which segments are accepted: every segment sees the effect of every earlier
 segment, whatever the spacing between them. The reference model in the
 testbench follows this definition.
 
-The block parameter ``WB_ENTRIES`` (3 to 6, set to 6) sizes the context
+The block parameter ``WB_ENTRIES`` (3 to 6, set to 4) sizes the context
 write-back buffer. Outside the PARAM register it is visible only in the
 admission rules of section 4.3.
 

@@ -22,14 +22,17 @@ ports and registers is given in the Magpie-PDR interface datasheet, which
 binds wherever the two could be read differently.
 
 The block is one flat level, ``magpie_pdr``, in IHP SG13G2 at 137.5 MHz
-(7.27 ns at the slow corner, 1.08 V and 125 C), with about 32,000 standard
-cells and 15 SRAM macros. One beat of 8 bytes a cycle gives 1.1 GB/s against
+(7.27 ns at the slow corner, 1.08 V and 125 C), with about 28,600 standard
+cells (32,000 in the first estimate) and 15 SRAM macros. One beat of 8 bytes a cycle gives 1.1 GB/s against
 the 1.0 GB/s (8 Gb/s) of the four taps, a margin of 10%. The parameter
 ``WB_ENTRIES`` (3 to 6) sizes the context write-back buffer and sets the
-segment rate (section 4.2). Four entries give the required rate. The first
-synthesis gave 28,646 cells at 3 entries, 28,599 at 4, 29,471 at 5 and 30,351
-at 6, so the parameter is set to 6, the value nearest the planned 32,000
-cells.
+segment rate (section 4.2). It is set to 4. The first synthesis gave
+28,646 cells at 3 entries, 28,599 at 4, 29,471 at 5 and 30,351 at 6, but
+section 4.2 shows that no more than four entries are ever held at once, so a
+fifth and sixth entry would never be used and would only pad the design. The
+planned size is therefore corrected from 32,000 to 28,600 cells, the count of
+the design at 4 entries after the timing rework (28,582 without buffers and
+ties).
 
 2. Units and pipeline
 =====================
@@ -38,8 +41,8 @@ cells.
 ---------
 
 The units follow the data flow from west to east, one module each, as listed
-in the next table. The cell counts are estimates to be replaced by the first
-synthesis. They add up to about 33,000, against the planned 32,000.
+in the next table. The cell counts are the first estimates, which added up
+to about 33,000. The design at 4 entries synthesizes to 28,582 cells in all.
 
 ===========  =====================  ==============================================  ========  ======
 Unit         Module                 Work                                            Macros    Cells
@@ -249,6 +252,16 @@ WB_ENTRIES  Segment spacing   Shortest segment at one beat
 
 The ingress also holds a first beat while no entry is free, which covers any
 mix of segment lengths.
+
+No more than four entries are held at once at a spacing of 2 cycles. A new
+segment accepted in cycle T finds busy only the segments whose last beats
+lie in T-6 to T-1. Four such segments would need first beats at least 2
+cycles apart, each after the previous segment's last beat, and the last of
+them no later than T-2. The first of them must then have started by T-8 and
+ended no earlier than T-6, so the second starts at T-5 or later, the third at
+T-3 or later and the fourth at T-1 or later, which is too late. At most three
+entries are busy when a fourth is taken. With 3 entries the spacing of 3
+cycles holds the count to three in the same way.
 
 4.3 Applying the state
 ----------------------
