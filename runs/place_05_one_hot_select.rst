@@ -46,8 +46,8 @@ fanout tree of place-04. Synthesis merged the identical copies until the
 register process carried a keep attribute. The PA1 sequence end is summed at
 CX2, and the initial state is a few fields over a zero word.
 
-The picture of this placement is ``place.png`` beside this record, written by
-``make runs/place.png`` (``flow/picture.py``).
+``make runs/place.png`` (``flow/picture.py``) wrote ``place.png`` beside this
+record from this placement; it now shows that of run place-06.
 
 4. Not checked
 ==============
