@@ -23,6 +23,7 @@ place-04    c8a484e    timing repair     -0.752      -86.2       not run       n
 place-05    476f6c1    timing repair     0.000       0           not run       not run     not run    843,017
 route-02    476f6c1    global route      -0.919      -115.5      -0.131 fast   0           not run    not kept
 place-06    2addb89    timing repair     -0.017      -0.017      not run       not run     not run    797,115
+route-03    e0e0f72    global route      -3.180      -99.0       -0.133 fast   0           not run    not kept
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============
 
 place-01 and place-02 ran on working copies of the RTL taken between
