@@ -24,8 +24,9 @@ are not sign-off figures.
 |---|---|---|---|
 | Core clock, setup at slow with 5% OCV, func | 7.27 ns, slack >= 0 | -0.017 ns WNS, -0.017 ns TNS (placed) | place-06, 2addb89 |
 | Core clock, setup at slow, mbist | 7.27 ns, slack >= 0 | -0.017 ns WNS (placed) | place-06, 2addb89 |
-| Setup after clock tree and global route, func | slack >= 0 | -0.919 ns (development stages, 6 entries) | route-02, 476f6c1 |
-| Hold at slow and fast | slack >= 0 | -0.084 / -0.131 ns at global route (6 entries) | route-02, 476f6c1 |
+| Setup after clock tree and global route, func | slack >= 0 | -3.180 ns (development stages; TopMetal1 limit over the stacks) | route-03, e0e0f72 |
+| Hold at slow and fast | slack >= 0 | -0.143 / -0.133 ns at global route | route-03, e0e0f72 |
+| TopMetal1 over the stacks (review R9) | grid, clock, BIST broadcast, addresses only | 132 other nets still cross | route-03, e0e0f72 |
 | Shift mode timing | 40 ns, slack >= 0 | not reported yet | - |
 | Standard cells | about 32,000 (limit 64,000) | 28,582 without buffers and ties; plan corrected to 28,600 | place-06, 2addb89 |
 | Write-back entries | 3 to 6 | 4 | 2addb89 |
