@@ -169,7 +169,7 @@ var
   ref_phase    : array [index_t] of phase_t;
 
 -- =============================================================
--- Helpers
+-- Utility functions
 -- =============================================================
 
 function index_of(s : stream_t) : index_t;
