@@ -36,14 +36,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # ---------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------
-# The chains are idle while scan_en is low, so the scan ports take no
-# budget of the chip's logic in func and mbist
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
-
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
