@@ -295,7 +295,7 @@ Bytes        Field         Use
              ExpCmdSN
 32 to 35     MaxCmdSN      window update
 36 to 39     DataSN        Data-In and Data-Out check
-40 to 43     BufferOffset  Data-In and Data-Out check; descriptor
+40 to 43     BufferOffset  Data-In and Data-Out check; R2T; descriptor
 ===========  ============  ==================================================
 
 The defined opcodes are 0x00 to 0x06 and 0x10 from the initiator, and 0x20 to
@@ -364,7 +364,8 @@ table is parsed.
 BHS byte  PDU                     Action
 ========  ======================  ================================================================
 19        SCSI Command (0x01)     If the slot is valid, TASK is set and TASK_COLLISIONS counts.
-                                  The slot is then written with the key, DataSN 0 and offset 0.
+                                  The slot is then written with the key, DataSN 0 and offset DSL
+                                  bits 22:0, which is 0 for a command without immediate data.
 19        SCSI Response (0x21)    A valid slot with the same key is freed. Otherwise TASK is set
                                   and TASK_NOT_FOUND counts.
 43        Data-Out (0x05),        If the slot is valid with the same key, DATASN is set when
@@ -373,12 +374,28 @@ BHS byte  PDU                     Action
                                   BufferOffset + DSL. A Data-In with S set then frees the slot.
                                   If the slot is not valid or holds another key, TASK is set,
                                   TASK_NOT_FOUND counts and the slot is left as it is.
+43        R2T (0x31)              If the slot is valid with the same key, it then expects DataSN 0
+                                  and the R2T's BufferOffset bits 22:0. No flag is set. If the
+                                  slot is not valid or holds another key, TASK is set,
+                                  TASK_NOT_FOUND counts and the slot is left as it is.
 ========  ======================  ================================================================
 
-A DataSN or offset error is missed only when it is a multiple of 256 PDUs or
-of 8 MiB. Each task has one expected DataSN, so a target that starts the
-Data-Out DataSN afresh for each R2T, or a bidirectional task, is flagged
-DATASN.
+A write task is therefore checked burst by burst. Unsolicited Data-Out PDUs
+start at DataSN 0 after the immediate data, and the Data-Out PDUs that answer
+an R2T start at DataSN 0 at the R2T's Buffer Offset. The Data-In PDUs of a
+read task count on from DataSN 0 at offset 0 across the whole task. A DataSN
+or offset error is missed only when it is a multiple of 256 PDUs or of 8 MiB.
+
+The slot keeps one expected DataSN and offset for the task, and its word has
+no spare bit. The following cases are therefore not checked or are flagged
+although the traffic is correct:
+
+- R2TSN, the Target Transfer Tag, the Desired Data Transfer Length and the F
+  bit of the last Data-Out of a burst are not checked.
+- When more than one R2T of a task is outstanding, a Data-Out that answers an
+  earlier R2T and follows a later one is flagged DATASN.
+- In a bidirectional task the Data-In and Data-Out PDUs share the
+  expectation, and an R2T restarts it, so the task is flagged DATASN.
 
 5.6 Limits of the checks
 ------------------------
@@ -418,18 +435,18 @@ Bits      Field             Value
 
 The flag bits are listed in the next table.
 
-=====  ========  ==============================================================
+=====  ========  ===============================================================
 Bit    Name      Set when
-=====  ========  ==============================================================
+=====  ========  ===============================================================
 0      HDIG      the header digest differs
 1      DDIG      the data digest differs
 2      RESYNC    the PDU is the first after a hunt ended by a marker
 3      EVICT     the PDU is the first of a stream that evicted another
 4      SEQ       CmdSN outside the window, or ExpStatSN ahead of StatSN
 5      DATASN    DataSN or buffer offset differs from the task's
-6      TASK      slot collision on a command, or no task for data or status
+6      TASK      slot collision on a command, or no task for data, R2T or status
 7      OPCODE    the opcode is not defined
-=====  ========  ==============================================================
+=====  ========  ===============================================================
 
 The FIFO holds 12 descriptors. Admission stops while fewer than 8 are free,
 because up to 7 PDU ends can still be in the pipeline. The FIFO therefore
@@ -499,7 +516,7 @@ n    Name                Counts
 15   TASKS_OPENED        SCSI Commands written into a slot
 16   TASKS_CLOSED        slots freed
 17   TASK_COLLISIONS     SCSI Commands that found their slot valid
-18   TASK_NOT_FOUND      data or status PDUs without their task
+18   TASK_NOT_FOUND      data, R2T or status PDUs without their task
 19   DATASN_ERRORS       descriptors with DATASN
 20   OPCODE_ERRORS       descriptors with OPCODE
 21   STALL_CYCLES        cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
