@@ -36,12 +36,18 @@ sp_faults_SRC  := stream_protocol
 sp_faults_SET  := LOSSES=false FAULTS=true CONCURRENT=false OTHER_CONN=true
 
 sp_tasks_SRC   := stream_protocol
-sp_tasks_SET   := LOSSES=false FAULTS=false CONCURRENT=true OTHER_CONN=true
+sp_tasks_SET   := LOSSES=false FAULTS=false CONCURRENT=true OTHER_CONN=true MAX_R2T=0
+
+sp_tasks_r2t_SRC := stream_protocol
+sp_tasks_r2t_SET := LOSSES=false FAULTS=false CONCURRENT=true OTHER_CONN=false MAX_R2T=1
 
 sp_losses_SRC  := stream_protocol
-sp_losses_SET  := LOSSES=true FAULTS=false CONCURRENT=false OTHER_CONN=true
+sp_losses_SET  := LOSSES=true FAULTS=false CONCURRENT=false OTHER_CONN=true MAX_R2T=0
 
-RUNS := cl_loop4 cl_evict4 cl_task4 cl_evict3 cl_task3 sp_faults sp_tasks sp_losses
+sp_losses_r2t_SRC := stream_protocol
+sp_losses_r2t_SET := LOSSES=true FAULTS=false CONCURRENT=false OTHER_CONN=false MAX_R2T=1
+
+RUNS := cl_loop4 cl_evict4 cl_task4 cl_evict3 cl_task3 sp_faults sp_tasks sp_tasks_r2t sp_losses sp_losses_r2t
 
 # Counterexamples: each turns one rule off and must fail with the message given
 
@@ -61,7 +67,11 @@ cx_gap_SRC          := stream_protocol
 cx_gap_SET          := LOSSES=true FAULTS=false OTHER_CONN=false GAP_UNLEARN=false
 cx_gap_EXPECT       := SEQ raised on a legal command
 
-COUNTEREXAMPLES := cx_tag_write cx_partner cx_status cx_gap
+cx_r2t_SRC          := stream_protocol
+cx_r2t_SET          := LOSSES=false FAULTS=false OTHER_CONN=false IMMEDIATE=0 R2T_RESTART=false
+cx_r2t_EXPECT       := slot follows the task's DataSN and offset
+
+COUNTEREXAMPLES := cx_tag_write cx_partner cx_status cx_gap cx_r2t
 
 # =============================================================
 # Targets

@@ -9,7 +9,9 @@
 const
   SN         : 4;      -- CmdSN, StatSN, DataSN and offsets wrap here
   MAX_CREDIT : 2;      -- widest command window
-  MAX_DATA   : 2;      -- data PDUs in one task
+  MAX_DATA   : 2;      -- data PDUs in one burst
+  MAX_R2T    : 1;      -- R2Ts in one write task
+  IMMEDIATE  : 1;      -- immediate data of a write command
 
   MARKERS    : true;
 
@@ -19,11 +21,16 @@ const
   FAULTS     : true;
   OTHER_CONN : true;
 
-  -- Set false for the datasheet rule: any target PDU makes next_stat_sn usable
+  -- Set false for the earlier rule: any target PDU sets learned, and only
+  -- SCSI Response and Data-In with S set next_stat_sn
   STAT_LEARN : true;
 
-  -- Set false for the datasheet rule: a sequence gap keeps the learned word
+  -- Set false for the earlier rule: a sequence gap keeps the learned word
   GAP_UNLEARN : true;
+
+  -- Set false for the earlier rule: a slot keeps one DataSN and offset from
+  -- offset 0 for the whole task, and an R2T takes no task action
+  R2T_RESTART : true;
 
   -- NOP-Out pings answered by a NOP-In that advances StatSN
   PINGS      : true;
@@ -45,7 +52,7 @@ type
   credit_t : 0..MAX_CREDIT;
   count_t  : 0..MAX_DATA;
 
-  opcode_t : enum { SCSI_CMD, DATA_OUT, NOP_OUT, NOP_IN, DATA_IN, SCSI_RSP };
+  opcode_t : enum { SCSI_CMD, DATA_OUT, NOP_OUT, NOP_IN, DATA_IN, SCSI_RSP, R2T };
   fault_t  : enum { NO_FAULT, BAD_CMDSN, BAD_EXPSTATSN, BAD_DATASN, BAD_OFFSET };
 
   pdu_t : record
@@ -58,7 +65,7 @@ type
     max_sn    : sn_t;
     data_sn   : sn_t;
     offset    : sn_t;
-    length    : 1..2;
+    length    : 0..2;        -- data segment, or immediate data of a command
     final     : boolean;
     status    : boolean;     -- S bit of a Data-In
     fault     : fault_t;
@@ -69,14 +76,15 @@ type
     pdu  : pdu_t;
   end;
 
-  -- task as the two ends see it
-  phase_t : enum { IDLE, CMD_SENT, DATA, STATUS_DUE, CLOSING };
+  -- task as the two ends see it; a write waits in STATUS_DUE for an R2T or its status
+  phase_t : enum { IDLE, CMD_SENT, DATA, STATUS_DUE, R2T_SENT, CLOSING };
 
   task_t : record
     phase    : phase_t;
     kind     : kind_t;
-    data_sn  : count_t;
+    data_sn  : count_t;      -- across a read, within a burst of a write
     offset   : sn_t;
+    r2ts     : 0..MAX_R2T;
     received : boolean;      -- the target has the command
   end;
 
@@ -88,7 +96,6 @@ type
 
   seq_word_t : record
     learned      : boolean;
-    stat_learned : boolean;
     exp_cmd_sn   : sn_t;
     max_cmd_sn   : sn_t;
     next_stat_sn : sn_t;
@@ -172,11 +179,10 @@ end;
 procedure unlearn(i : index_t);
 begin
   word[i].learned := false;
-  word[i].stat_learned := false;
   undefine word[i].exp_cmd_sn;
   undefine word[i].max_cmd_sn;
 
-  -- The datasheet rule can read next_stat_sn before any status. Its reset value
+  -- The earlier rule can read next_stat_sn before any status. Its reset value
   -- is modelled one behind the target's StatSN, as after a login with StatSN 0.
   if STAT_LEARN then
     undefine word[i].next_stat_sn;
@@ -259,17 +265,26 @@ begin
     return;
   endif;
 
-  -- sequence word of a target PDU
+  -- sequence word of a target PDU: StatSN advanced or carried, then the window
   switch p.opcode
-  case NOP_IN, DATA_IN, SCSI_RSP:
+  case NOP_IN, DATA_IN, SCSI_RSP, R2T:
     assert i = TGT "target PDU on the initiator stream";
+    if STAT_LEARN then
+      if p.opcode = SCSI_RSP | (p.opcode = DATA_IN & p.status) | (p.opcode = NOP_IN & p.tagged) then
+        word[i].next_stat_sn := add(p.cmd_sn, 1);
+        word[i].learned := true;
+      elsif p.opcode = R2T | (p.opcode = NOP_IN & !p.tagged) then
+        word[i].next_stat_sn := p.cmd_sn;
+        word[i].learned := true;
+      endif;
+    else
+      word[i].learned := true;
+      if p.opcode = SCSI_RSP | (p.opcode = DATA_IN & p.status) then
+        word[i].next_stat_sn := add(p.cmd_sn, 1);
+      endif;
+    endif;
     word[i].exp_cmd_sn := p.exp_sn;
     word[i].max_cmd_sn := p.max_sn;
-    word[i].learned := true;
-    if p.opcode = SCSI_RSP | (p.opcode = DATA_IN & p.status) | (p.opcode = NOP_IN & p.tagged & STAT_LEARN) then
-      word[i].next_stat_sn := add(p.cmd_sn, 1);
-      word[i].stat_learned := true;
-    endif;
   case SCSI_CMD, DATA_OUT, NOP_OUT:
     assert i = INI "initiator PDU on the target stream";
   endswitch;
@@ -278,7 +293,7 @@ begin
   if p.opcode = SCSI_CMD then
     alias w : word[TGT] do
       window_checked := linked() & w.learned;
-      stat_checked := window_checked & (w.stat_learned | !STAT_LEARN);
+      stat_checked := window_checked;
       seq_bad := false;
       if window_checked then
         assert w.owner = CONN_P & fresh[TGT] "command checked against a stale partner word";
@@ -315,7 +330,7 @@ begin
     slot.valid := true;
     slot.key := p.tag;
     slot.data_sn := 0;
-    slot.offset := 0;
+    slot.offset := R2T_RESTART ? p.length : 0;
 
   case DATA_OUT, DATA_IN:
     task_ok := slot.valid & slot.key = p.tag;
@@ -335,6 +350,17 @@ begin
         undefine slot.data_sn;
         undefine slot.offset;
       endif;
+    endif;
+
+  case R2T:
+    if !R2T_RESTART then
+      return;
+    endif;
+    if slot.valid & slot.key = p.tag then
+      slot.data_sn := 0;
+      slot.offset := p.offset;
+    else
+      flag(p.tag, NO_FAULT);
     endif;
 
   case SCSI_RSP:
@@ -357,7 +383,6 @@ procedure foreign_segment(i : index_t);
 begin
   lookup(i, CONN_Q);
   word[i].learned := true;
-  word[i].stat_learned := true;
   undefine word[i].exp_cmd_sn;
   undefine word[i].max_cmd_sn;
   undefine word[i].next_stat_sn;
@@ -484,9 +509,11 @@ end;
 -- Initiator
 -- =============================================================
 
-ruleset t : tag_t; k : kind_t; f : fault_t; lost : boolean; marker : boolean do
+-- The first burst of a write is unsolicited or waits for an R2T
+ruleset t : tag_t; k : kind_t; unsolicited : boolean; f : fault_t; lost : boolean; marker : boolean do
   rule "initiator sends a command"
     task[t].phase = IDLE & (CONCURRENT | task[other(t)].phase = IDLE) & !to_target.full &
+    (k = WRITE | !unsolicited) &
     sub(view_max, view_exp) < MAX_CREDIT & sub(cmd_sn, view_exp) <= sub(view_max, view_exp) &
     (f = NO_FAULT | f = BAD_CMDSN | f = BAD_EXPSTATSN) & (f = NO_FAULT | (FAULTS & faults = 0)) &
     (!lost | f = NO_FAULT) & may_mark(INI, lost, marker)
@@ -500,6 +527,7 @@ ruleset t : tag_t; k : kind_t; f : fault_t; lost : boolean; marker : boolean do
     p.kind := k;
     p.cmd_sn := cmd_sn;
     p.exp_sn := exp_stat_sn;
+    p.length := k = WRITE ? IMMEDIATE : 0;
     p.fault := f;
     if task[other(t)].phase != IDLE then
       affected[t] := true;
@@ -507,10 +535,11 @@ ruleset t : tag_t; k : kind_t; f : fault_t; lost : boolean; marker : boolean do
     endif;
     note_hunt(INI);
     cmd_sn := add(cmd_sn, 1);
-    task[t].phase := k = READ ? CMD_SENT : DATA;
+    task[t].phase := k = READ ? CMD_SENT : (unsolicited ? DATA : STATUS_DUE);
     task[t].kind := k;
     task[t].data_sn := 0;
-    task[t].offset := 0;
+    task[t].offset := p.length;
+    task[t].r2ts := 0;
     task[t].received := false;
     send(INI, p, lost, marker);
   end;
@@ -587,6 +616,9 @@ begin
       assert task[p.tag].phase = CLOSING "SCSI Response for no task";
       task[p.tag].phase := IDLE;
       exp_stat_sn := add(p.cmd_sn, 1);
+    case R2T:
+      assert task[p.tag].phase = R2T_SENT "R2T for no write";
+      task[p.tag].phase := DATA;
     else
       error "initiator receives an initiator PDU";
     endswitch;
@@ -700,6 +732,29 @@ ruleset t : tag_t; len : 1..2; fin : boolean; st : boolean; grow : boolean;
     task[t].data_sn := task[t].data_sn + 1;
     task[t].offset := add(task[t].offset, len);
     task[t].phase := st ? CLOSING : (fin ? STATUS_DUE : DATA);
+    send(TGT, p, lost, marker);
+  end;
+end;
+
+-- An R2T follows the whole of the previous burst and starts the next one at
+-- DataSN 0 and the offset reached. StatSN is carried, not advanced.
+ruleset t : tag_t; lost : boolean; marker : boolean do
+  rule "target sends R2T"
+    task[t].phase = STATUS_DUE & task[t].kind = WRITE & task[t].received & task[t].r2ts < MAX_R2T &
+    !to_init.full & may_mark(TGT, lost, marker) &
+    !(to_target.full & to_target.pdu.opcode = DATA_OUT & to_target.pdu.tag = t)
+  ==>
+  var
+    p : pdu_t;
+  begin
+    target_pdu(p, R2T, false);
+    p.tagged := true;
+    p.tag := t;
+    p.offset := task[t].offset;
+    note_hunt(TGT);
+    task[t].r2ts := task[t].r2ts + 1;
+    task[t].data_sn := 0;
+    task[t].phase := R2T_SENT;
     send(TGT, p, lost, marker);
   end;
 end;
