@@ -396,6 +396,9 @@ although the traffic is correct:
   earlier R2T and follows a later one is flagged DATASN.
 - In a bidirectional task the Data-In and Data-Out PDUs share the
   expectation, and an R2T restarts it, so the task is flagged DATASN.
+- An R2T that passes the tap while unsolicited Data-Out PDUs of the same
+  task are still to follow restarts the expectation, so the rest of the
+  unsolicited burst is flagged DATASN.
 
 5.6 Limits of the checks
 ------------------------
