@@ -68,8 +68,11 @@ $(BUILD)/pdn.odb: $(call stamp,$(BUILD)/scan.odb flow/pdn.tcl $(LIBRARIES))
 $(BUILD)/global_place.odb: $(call stamp,$(BUILD)/pdn.odb flow/global_place.tcl $(LIBRARIES) $(SDC))
 	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(BUILD)/chains.odb: $(call stamp,$(BUILD)/global_place.odb flow/scan_chains.tcl $(LIBRARIES) $(SDC))
-	$(call run_stage,scan_chains,INPUT_DB=$(BUILD)/global_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scan_chains.tcl)
+$(BUILD)/buffers.odb: $(call stamp,$(BUILD)/global_place.odb flow/buffer_trees.tcl $(LIBRARIES))
+	$(call run_stage,buffer_trees,INPUT_DB=$(BUILD)/global_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/buffer_trees.tcl)
+
+$(BUILD)/chains.odb: $(call stamp,$(BUILD)/buffers.odb flow/scan_chains.tcl flow/scan_order.tcl $(LIBRARIES) $(SDC))
+	$(call run_stage,scan_chains,INPUT_DB=$(BUILD)/buffers.odb OUTPUT_DB=$@ $(OPENROAD) flow/scan_chains.tcl)
 
 $(BUILD)/spares.odb: $(call stamp,$(BUILD)/chains.odb flow/spares.tcl $(LIBRARIES))
 	$(call run_stage,spares,INPUT_DB=$(BUILD)/chains.odb OUTPUT_DB=$@ $(OPENROAD) flow/spares.tcl)
@@ -100,7 +103,7 @@ $(REPORTS)/timing_%.txt: $(call stamp,$(BUILD)/resized.odb flow/report_timing.tc
 $(REPORTS)/clock_gating.txt: $(call stamp,$(BUILD)/resized.odb flow/clock_gating.tcl)
 	$(call run_stage,clock_gating,$(OPENROAD) flow/clock_gating.tcl)
 
-$(REPORTS)/floorplan_%.txt: $(call stamp,$(BUILD)/%.odb $(BUILD)/floorplan.odb scripts/check_floorplan.tcl signoff/pending)
+$(REPORTS)/floorplan_%.txt: $(call stamp,$(BUILD)/%.odb $(BUILD)/floorplan.odb $(BUILD)/chains.chains.txt scripts/check_floorplan.tcl)
 	$(call run_stage,check_floorplan_$*,CHECK_DB=$(BUILD)/$*.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@cp $(LOGS)/check_floorplan_$*.log $@
 
@@ -117,7 +120,7 @@ $(BUILD)/detail_place.png: $(call stamp,$(BUILD)/detail_place.odb flow/picture.p
 # ---------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------
-.PHONY: synth floorplan scan pdn global_place scan_chains spares detail_place repair_timing ci ci-function ci-flow ci-early \
+.PHONY: synth floorplan scan pdn global_place buffer_trees scan_chains spares detail_place repair_timing ci ci-function ci-lint ci-flow ci-early \
         place picture model bench clean FORCE
 
 synth:        $(BUILD)/synth.v
@@ -125,6 +128,7 @@ floorplan:    $(BUILD)/floorplan.odb
 scan:         $(BUILD)/scan.odb
 pdn:          $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
+buffer_trees: $(BUILD)/buffers.odb
 scan_chains:  $(BUILD)/chains.odb
 spares:       $(BUILD)/spares.odb
 detail_place: $(BUILD)/detail_place.odb
@@ -155,7 +159,7 @@ model:
 # ---------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target
 # fails if any did.
-CI_STEPS := ci-function ci-flow ci-early
+CI_STEPS := ci-function ci-lint ci-flow ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -167,6 +171,9 @@ ci:
 
 ci-function:
 	signoff run signoff/magpie_pdr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-lint:
+	python3 scripts/check_index.py
 
 ci-early: $(BUILD)/detail_place.odb
 	signoff run signoff/magpie_pdr.toml --early $(BUILD)/detail_place.odb --out build/signoff/early
@@ -187,8 +194,13 @@ CORNERS := flow/corners.tcl flow/checks.tcl
 $(BUILD)/cts.odb: $(call stamp,$(BUILD)/resized.odb flow/cts.tcl $(LIBRARIES) $(SDC))
 	$(call run_stage,cts,INPUT_DB=$(BUILD)/resized.odb OUTPUT_DB=$@ $(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/post_cts.odb: $(call stamp,$(BUILD)/cts.odb flow/post_cts.tcl $(CORNERS) $(SDC))
-	$(call run_stage,post_cts,INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/post_cts.tcl)
+# The chains are ordered again on the legal places of the built tree,
+# and the chain list is written again for the database that goes on
+$(BUILD)/reorder.odb: $(call stamp,$(BUILD)/cts.odb flow/scan_reorder.tcl flow/scan_order.tcl $(LIBRARIES) $(SDC))
+	$(call run_stage,scan_reorder,INPUT_DB=$(BUILD)/cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/scan_reorder.tcl)
+
+$(BUILD)/post_cts.odb: $(call stamp,$(BUILD)/reorder.odb flow/post_cts.tcl $(CORNERS) $(SDC))
+	$(call run_stage,post_cts,INPUT_DB=$(BUILD)/reorder.odb OUTPUT_DB=$@ $(OPENROAD) flow/post_cts.tcl)
 
 # The router's overflow table is taken from its log, and the stage
 # fails while any overflow is left
@@ -206,9 +218,10 @@ $(BUILD)/congestion.png: $(call stamp,$(BUILD)/global_route.odb flow/congestion_
 	$(call run_stage,congestion_map,klayout -zz -r flow/congestion_map.py \
 	  -rd boxes=$(BUILD)/congestion_boxes.txt -rd png_file=$@)
 
-.PHONY: cts post_cts shift_hold global_route
+.PHONY: cts scan_reorder post_cts shift_hold global_route
 
 cts:          $(BUILD)/cts.odb
+scan_reorder: $(BUILD)/reorder.odb
 post_cts:     $(BUILD)/post_cts.odb
 shift_hold:   $(BUILD)/shift_hold.odb
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
@@ -293,7 +306,7 @@ check-power: $(BUILD)/final.odb
 
 check-tm2: $(REPORTS)/topmetal2.txt
 
-scan_shift: $(HANDOFF)/magpie_pdr.v $(BUILD)/chains.odb
+scan_shift: $(HANDOFF)/magpie_pdr.v $(BUILD)/reorder.odb
 	scripts/scan_shift $(HANDOFF)/magpie_pdr.v $(BUILD)/chains.chains.txt
 
 # ---------------------------------------------------------------

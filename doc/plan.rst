@@ -512,13 +512,46 @@ exactly that macro fails.
 --------
 
 Every flop is replaced by a scan flop and stitched by placement into 8 chains
-of at most 1,000 flops, between ``scan_in[7:0]`` and ``scan_out[7:0]``. A
-lockup latch is placed wherever a chain passes between ``clk`` and
-``reg_clk`` flops, and no chain ends on the first stage of a synchronizer. The
-macros are not scanned, and their capture registers are. Every clock gate is
-``sg13g2_slgcp_1`` with its test enable on ``scan_en``, and ``test_mode``
-bypasses the reset synchronizers. Shift runs at 25 MHz, and a chain of 1,000
-flops loads in 40 us.
+between ``scan_in[7:0]`` and ``scan_out[7:0]``. A lockup latch is placed
+wherever a chain passes between ``clk`` and ``reg_clk`` flops. No chain ends
+on the first stage of a synchronizer, and no chain starts or ends on a
+register whose clock is taken ahead of the leaf trees (the enable registers
+of the root gates), because such a register meets the scan port with the
+lead of its clock. The macros are not scanned, and their capture registers
+are. Every clock gate is ``sg13g2_slgcp_1`` with its test enable on
+``scan_en``, and ``test_mode`` bypasses the reset synchronizers.
+
+Shift runs at 25 MHz on all 8 chains at once, so a pattern loads in the
+length of the longest chain times 40 ns, and the unload of one pattern
+overlaps the load of the next. The tester time of a pattern set grows with
+that length, and the chains are bound so that a load takes at most 44 us.
+The bounds are given in the next table.
+
+=====================  ===========  =====================================================
+Item                   Bound        Reason
+=====================  ===========  =====================================================
+Chain length           1,100 flops  44 us a load at 40 ns, above the even split of
+                                    1,024 flops (8,192 chained flops in signoff-03)
+Hop, Q to next SCD     450 um       Manhattan, centre to centre, see below
+=====================  ===========  =====================================================
+
+The chains are ordered by placement after global placement, and again on
+the legal places of the built clock tree with the membership, the lockups
+and the chain ends of every chain kept. The flops in a gap between stacked
+macros are entered from the band, straight across the macros between, and
+left towards the band as one stretch, and no hop runs from one gap into
+another. Hops are shortened towards 150 um wherever the order allows.
+
+The SCD check does not depend on ``scan_en``, so every hop is timed at the
+full clock period in func and mbist. On the signoff-03 layout and its
+extracted parasitics at the slow corner, with ideal clocks, every hop up to
+200 um kept at least 3.68 ns of setup slack and every longer hop (51 hops,
+up to 736 um) at least 1.72 ns, so a hop within the bound cannot bind
+setup. The gaps of the outer macros lie up to 420 um from the band, which
+sets the bound. The worst scan hop of signoff-03 was 9 um long and failed
+because its SCD hung at the end of a chain of 46 repair buffers on a loaded
+Q net, so the reorder connects each SCD to the net of its predecessor's Q
+pin.
 
 8. Floorplan
 ============

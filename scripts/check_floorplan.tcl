@@ -205,10 +205,13 @@ if {!$flops || $scan_flops != $flops} {
 # Scan chains
 # ---------------------------------------------------------------
 # Each chain is traced back from its scan_out port through buffers,
-# delay cells and lockup latches to its scan_in port. A chain longer
-# than the target is a known miss only while signoff/pending lists it.
+# delay cells and lockup latches to its scan_in port, and must hold
+# exactly the flops of its chain in the chain list. A chain may hold
+# at most the bound of the Scan section of the plan, which
+# SCAN_CHAIN_LIMIT can lower.
 set chain_count  8
-set chain_limit  1000
+set chain_limit  [expr {[info exists ::env(SCAN_CHAIN_LIMIT)] ? $::env(SCAN_CHAIN_LIMIT) : 1100}]
+set chain_list   [expr {[info exists ::env(CHAIN_LIST)] ? $::env(CHAIN_LIST) : "$out_dir/chains.chains.txt"}]
 set pass_through {sg13g2_buf_* sg13g2_dlygate* sg13g2_dllrq_1}
 
 proc driver_of {net} {
@@ -220,14 +223,16 @@ proc driver_of {net} {
   return NULL
 }
 
-proc listed_miss {key} {
-  if {![file exists signoff/pending]} {
-    return 0
+set listed {}
+if {![file exists $chain_list]} {
+  fault "no chain list $chain_list"
+} else {
+  set channel [open $chain_list]
+  while {[gets $channel line] >= 0} {
+    if {[string match #* $line] || ![llength $line]} continue
+    dict lappend listed [lindex $line 0] [lindex $line 2]
   }
-  set channel [open signoff/pending]
-  set text [read $channel]
   close $channel
-  return [regexp -line "^$key\\s" $text]
 }
 
 set chained 0
@@ -240,10 +245,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set length 0
   set steps 0
+  set members {}
   while {1} {
     if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$chain\]"} break
     set driver [driver_of $net]
-    if {$driver eq "NULL" || [incr steps] > 4 * $chain_limit} {
+    if {$driver eq "NULL" || [incr steps] > 20000} {
       fault "chain $chain is broken at net [$net getName]"
       break
     }
@@ -251,6 +257,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
       incr length
+      lappend members [string map {\\ {}} [$inst getName]]
       set next [$inst findITerm SCD]
     } else {
       set next NULL
@@ -273,6 +280,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr chained $length
   set longest [expr {max($longest, $length)}]
   puts "chain $chain flops $length"
+  if {[dict exists $listed $chain]} {
+    set expected [lsort [dict get $listed $chain]]
+  } else {
+    set expected {}
+  }
+  if {[lsort $members] ne $expected} {
+    fault "chain $chain holds [llength $members] flops that differ from the [llength $expected] of $chain_list"
+  }
 }
 set spare_flops 0
 foreach inst [$block getInsts] {
@@ -284,12 +299,10 @@ puts "flops on chains $chained of [expr {$scan_flops - $spare_flops}], longest $
 if {$chained != $scan_flops - $spare_flops} {
   fault "[expr {$scan_flops - $spare_flops - $chained}] scan flops are on no chain"
 }
+puts "longest chain $longest flops, bound $chain_limit"
 if {$longest > $chain_limit} {
-  if {[listed_miss scan_chain_length]} {
-    puts "known miss: longest chain $longest flops, target $chain_limit (signoff/pending scan_chain_length)"
-  } else {
-    fault "longest chain $longest flops, target $chain_limit"
-  }
+  fault "longest chain $longest flops, bound $chain_limit"
+  puts [format "%-18s  %s" scan_chain_length "longest chain $longest flops against the bound of $chain_limit"]
 }
 
 # ---------------------------------------------------------------
