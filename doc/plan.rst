@@ -532,7 +532,7 @@ Item                   Bound        Reason
 =====================  ===========  =====================================================
 Chain length           1,100 flops  44 us a load at 40 ns, above the even split of
                                     1,024 flops (8,192 chained flops in signoff-03)
-Hop, Q to next SCD     450 um       Manhattan, centre to centre, see below
+Hop, Q to next SCD     600 um       Manhattan, centre to centre, see below
 =====================  ===========  =====================================================
 
 The chains are ordered by placement after global placement, and again on
@@ -547,8 +547,9 @@ full clock period in func and mbist. On the signoff-03 layout and its
 extracted parasitics at the slow corner, with ideal clocks, every hop up to
 200 um kept at least 3.68 ns of setup slack and every longer hop (51 hops,
 up to 736 um) at least 1.72 ns, so a hop within the bound cannot bind
-setup. The gaps of the outer macros lie up to 420 um from the band, which
-sets the bound. The worst scan hop of signoff-03 was 9 um long and failed
+setup. The gaps of the outer macros lie up to about 460 um from the band
+(454 um in the first placement of the R2T change), so the bound is set
+above that with room for the placement to move. The worst scan hop of signoff-03 was 9 um long and failed
 because its SCD hung at the end of a chain of 46 repair buffers on a loaded
 Q net, so the reorder connects each SCD to the net of its predecessor's Q
 pin.
