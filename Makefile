@@ -229,16 +229,24 @@ global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
 # ---------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------
-# The router's last violation count, the antenna rounds and the decap
+# The router's last violation count, the antenna count and the decap
 # count go to the stage's report. Sign-off judges what is left.
-$(BUILD)/route.odb: $(call stamp,$(BUILD)/global_route.odb flow/detail_route.tcl $(LIBRARIES))
+$(BUILD)/route.odb: $(call stamp,$(BUILD)/global_route.odb flow/detail_route.tcl flow/decap.tcl $(LIBRARIES))
 	$(call run_stage,detail_route,INPUT_DB=$(BUILD)/global_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/detail_route.tcl)
-	@grep -E "Number of violations|antenna round|decap cells" $(LOGS)/detail_route.log | tail -6 > $(REPORTS)/detail_route.txt
+	@grep -E "Number of violations|ANT-000|decap cells" $(LOGS)/detail_route.log | tail -4 > $(REPORTS)/detail_route.txt
 	@cat $(REPORTS)/detail_route.txt
 
-.PHONY: detail_route
+# The ECO stage places diodes on the nets still over the antenna ratio
+# and repairs the last timing misses on extracted wires. Nets that it
+# leaves over the ratio are listed in its report.
+$(BUILD)/eco.odb: $(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/decap.tcl $(CORNERS) $(SDC))
+	$(call run_stage,eco,INPUT_DB=$(BUILD)/route.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl)
+	@cat $(REPORTS)/eco.txt
+
+.PHONY: detail_route eco
 
 detail_route: $(BUILD)/route.odb
+eco:          $(BUILD)/eco.odb
 
 # ---------------------------------------------------------------
 # Metal fill and GDS
@@ -248,13 +256,21 @@ GDS_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
              $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
-$(BUILD)/final.odb: $(call stamp,$(BUILD)/route.odb flow/final.tcl)
-	$(call run_stage,final,INPUT_DB=$(BUILD)/route.odb OUTPUT_DB=$@ $(OPENROAD) flow/final.tcl)
+$(BUILD)/final.odb: $(call stamp,$(BUILD)/eco.odb flow/final.tcl)
+	$(call run_stage,final,INPUT_DB=$(BUILD)/eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/final.tcl)
 
-$(BUILD)/final.gds: $(call stamp,$(BUILD)/final.odb flow/gds.py)
-	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ \
+# The DEF is streamed to streamed.gds and filled into final.gds. The
+# fill fails on any error, on TopMetal2 other than fill or inside a
+# lane, and on a density outside the kit's limits.
+TRUNK_LANES := flow/trunk_lanes.txt
+
+$(BUILD)/final.gds: $(call stamp,$(BUILD)/final.odb flow/gds.py flow/fill.py $(TRUNK_LANES))
+	$(call run_stage,gds,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/streamed.gds \
 	  -rd top=$(DESIGN_TOP) -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(GDS_LEFS)" -rd cell_layouts="$(GDS_CELLS)")
+	$(call run_stage,fill,klayout -zz -r flow/fill.py -rd input=$(BUILD)/streamed.gds -rd output=$@ \
+	  -rd top=$(DESIGN_TOP) -rd lanes=$(TRUNK_LANES) -rd report=$(REPORTS)/fill.txt)
+	@if grep -E "^(ERROR|Error)" $(LOGS)/fill.log; then rm -f $@; exit 1; fi
 
 # The routed block's picture for the README, committed under runs/
 PICTURE_VIEWS = -rd layer_map=$(PLATFORM)/sg13g2.map -rd layer_props=$(PLATFORM)/sg13g2.lyp \
@@ -281,13 +297,14 @@ include flow/handoff.mk
 # Each prints a pending row under its own key when it fails. The rows
 # of the last run are gathered in $(OWN_ROWS).
 OWN_ROWS := build/signoff/own_rows.txt
-OWN_KEYS := scan_shift|xcheck|topmetal2|spare_groups|spare_share|spare_distance|decap_coverage|clock_arrival|port_registers|macro_clock_lead|gated_share|idle_power
+OWN_KEYS := scan_shift|xcheck|bist_final|topmetal2|antenna_strict|spare_groups|spare_share|spare_distance|decap_coverage|clock_arrival|port_registers|macro_clock_lead|gated_share|idle_power
 
-$(REPORTS)/topmetal2.txt: $(call stamp,$(BUILD)/final.gds scripts/check_tm2.py)
-	$(call run_stage,check_tm2,klayout -zz -r scripts/check_tm2.py -rd gds=$(BUILD)/final.gds -rd top=$(DESIGN_TOP))
+$(REPORTS)/topmetal2.txt: $(call stamp,$(BUILD)/final.gds scripts/check_tm2.py $(TRUNK_LANES))
+	$(call run_stage,check_tm2,klayout -zz -r scripts/check_tm2.py -rd gds=$(BUILD)/final.gds -rd top=$(DESIGN_TOP) \
+	  -rd lanes=$(TRUNK_LANES))
 	@cp $(LOGS)/check_tm2.log $@
 
-.PHONY: check-tm2 scan_shift xcheck check-layout check-power signoff own-checks
+.PHONY: check-tm2 check-antenna-strict scan_shift xcheck bist_final check-layout check-power signoff own-checks
 
 # The layout and power checks read the parasitics that the sign-off run
 # extracted
@@ -306,6 +323,15 @@ check-power: $(BUILD)/final.odb
 
 check-tm2: $(REPORTS)/topmetal2.txt
 
+# The kit's antenna deck with diodes counted layer by layer, on the
+# final GDS. It takes over half an hour.
+check-antenna-strict: $(BUILD)/final.gds
+	scripts/check_antenna_strict --gds $(BUILD)/final.gds --top $(DESIGN_TOP)
+
+# The mbist bench case on the hand-off netlist with the kit's models
+bist_final: $(HANDOFF)/magpie_pdr.v
+	scripts/bist_final $(HANDOFF)/magpie_pdr.v
+
 scan_shift: $(HANDOFF)/magpie_pdr.v $(BUILD)/reorder.odb
 	scripts/scan_shift $(HANDOFF)/magpie_pdr.v $(BUILD)/chains.chains.txt
 
@@ -315,7 +341,7 @@ scan_shift: $(HANDOFF)/magpie_pdr.v $(BUILD)/reorder.odb
 # Runs outside CI. Everything is built first, from an empty build/
 # if need be, then the sign-off command at every mode and corner, and
 # then the own scripts, each of which runs even when another fails.
-OWN_CHECKS := check-tm2 scan_shift xcheck check-layout check-power
+OWN_CHECKS := check-tm2 check-antenna-strict scan_shift xcheck bist_final check-layout check-power
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb
 	-signoff run signoff/magpie_pdr.toml --record --out $(SIGNOFF_OUT) -j 8

@@ -95,9 +95,37 @@ power. The drop in the chip's trunks up to the pads adds to it, so the chip's
 budget must allow for both. The first estimate of full-load power is 80 mW,
 about 16.7 mA a tap at 1.25 times that power (estimate).
 
-The block draws nothing on TopMetal2, so the kit's TM2.bR spacing rule (5 um
-between TopMetal2 lines wider than 5 um that run side by side for over 50 um)
-applies to the chip's trunks alone.
+4.1 TopMetal2 lanes
+-------------------
+
+The block keeps one lane on TopMetal2 free for the chip's trunks over each
+tap site. A lane spans the block's full height (y = 0 to 1,629.18 um) and
+runs from 10 um west of the site's VDD pad to 10 um east of its VSS pad, so
+each is 90.51 um wide. The lanes are listed in the next table in the block's
+coordinates. The flow reads them from its lane list, ``flow/trunk_lanes.txt``.
+
+=========  ============  ============  ===============
+Lane       x min (um)    x max (um)    Tap site
+=========  ============  ============  ===============
+north_1    380.12        470.63        north, 1/6
+south_1    785.24        875.75        south, 1/3
+north_2    1,190.36      1,280.87      north, 1/2
+south_2    1,595.48      1,685.99      south, 2/3
+north_3    2,000.60      2,091.11      north, 5/6
+=========  ============  ============  ===============
+
+No signal or supply shape of the block is on TopMetal2. Outside the lanes
+the block carries TopMetal2 fill (134/22) in 5 x 10 um rectangles 3.05 um apart,
+which stays 5 um from every lane edge. The 5 um is the kit's TM2.bR spacing
+(5 um between TopMetal2 lines where one is wider than 5 um and they run side
+by side for over 50 um), so a trunk of any width may fill its lane up to the
+lane's edges. It also covers TM2Fil.c (3 um from fill to TopMetal2). The
+chip must keep all of its TopMetal2 over the block inside the lanes, and
+connect to the pads from there.
+
+The fill alone gives the block 36.5% TopMetal2 density against the kit's
+25% minimum (TM2.c), with no trunk counted. This figure comes from the fill
+of the routed database of signoff-03.
 
 5. Pins
 =======
@@ -117,40 +145,170 @@ Ports                                                  Side   Place
 6. Hand-off views
 =================
 
-The block is handed over with the views in the next table, all built by
-``make handoff`` from the routed and filled database of the project's own
-flow, first from that of run signoff-03. The views are rough, and the last
-column says what is not yet finished.
+The block is handed over with the views in the next table. ``make handoff``
+builds them from the routed and filled database (``final.odb``) and the GDS
+of the project's flow, and then reads each back with the tool that consumes
+it. The target fails on any error of a build or a read-back. The figures in
+this section come from the database of run signoff-03.
 
-===============  =====================================================  ==========================================
-View             Content                                                Not finished
-===============  =====================================================  ==========================================
-GDS              final filled layout                                    sign-off findings in signoff/pending
-LEF              abstract with pins, full-layer obstructions on Metal1  no antenna data
-                 to TopMetal1 and the TopMetal1 supply pads
-Liberty          one file for each corner (slow_1p08V_125C,             func mode only, no scan or BIST arcs
-                 typ_1p20V_25C, fast_1p32V_m40C)
-Netlist          final Verilog netlist with scan and spare cells, and   none
-                 one with supply pins
-SPEF             extracted parasitics from the platform's OpenRCX       one nominal RC corner for all three
-                 rules                                                  Liberty corners
-SDC              func mode as the flow reads it                         mbist and shift are not written
-Spare-cell map   location and cells of each spare group                 not written, the cells are named spare_*
-===============  =====================================================  ==========================================
+==============  ===============================  ===========================================  ==========================================
+View            Files                            Source                                       Read back by
+==============  ===============================  ===========================================  ==========================================
+GDS             ``magpie_pdr.gds``               the filled GDS that sign-off read            KLayout
+LEF             ``magpie_pdr.lef``               ``write_abstract_lef``, then antenna data    OpenROAD (``read_lef`` and a placed top
+                                                 and the TopMetal2 obstruction                in DEF)
+Liberty         ``magpie_pdr_MODE_CORNER.lib``   ``write_timing_model``, one session for      OpenSTA, in a top with the port budgets
+                                                 each mode and corner
+SDC             ``magpie_pdr_MODE_CORNER.sdc``   written in the same session as the Liberty   OpenSTA, in the same top
+Netlist         ``magpie_pdr.v``,                ``write_verilog``                            OpenROAD (``link_design``) and Yosys
+                ``magpie_pdr_physical.v``,                                                    (``hierarchy -check``)
+                ``magpie_pdr_lvs.v``
+SPEF            ``magpie_pdr_CORNER.spef``       OpenRCX on the final database                OpenSTA (``read_spef``)
+Spare-cell map  ``magpie_pdr_spares.txt``        the database's ``spare_NN_ROLE`` cells       a parser of the table
+==============  ===============================  ===========================================  ==========================================
 
-Each Liberty file is written in a session with its corner alone, because a
-file written with several corners loaded takes the slow corner's clock to
-output at the fast corner too and would hide hold failures at the top. It is
-written from a copy of the constraints without driving cells, since the
-driving cell of the clock port would otherwise be counted into every arc.
+MODE is func, mbist or shift, and CORNER is slow (slow_1p08V_125C), typ
+(typ_1p20V_25C) or fast (fast_1p32V_m40C, with the SRAMs' fast_1p32V_m55C
+views).
 
-The spare groups (three gates, a mux, two scan flops and three ties, inputs
-tied) are placed after global placement, within 200 um of every instance. A
-greedy cover of the placed cells from candidate sites on a 40 x 20 um grid
-takes about 65 groups, because the gaps between stacked macros lie more than
-200 um from the band and need groups of their own. This is about 1.5% of the
-cells, above the 1% that the requirements give. Every spare cell is named
-``spare_NN_ROLE``, so that a metal-only change can find it by query.
+6.1 Layout and abstract
+-----------------------
+
+The GDS is the flow's own ``final.gds``. The kit's standard cell and SRAM
+layouts are merged into it when the DEF is streamed out, so the chip
+references no cell by name alone. KLayout finds a single top cell, 15 SRAMs
+(13 RM_IHPSG13_2P_256x32 and 2 RM_IHPSG13_1P_256x64) with layout, and no
+empty cell among those that the top places. Eight empty cells lie inside the
+kit's SRAM layouts, where the kit ships them so. The read-back lists every
+layer and datatype with its shape count.
+
+The abstract is 2,430.72 x 1,629.18 um and holds 465 signal pins on Metal2
+to Metal4 and the two supply pins, each with five 30 x 30 um TopMetal1 pads
+at the tap sites of section 4. Metal1 to TopMetal1 are obstructed over the
+whole block. TopMetal2 is obstructed outside the five trunk lanes, because
+the block's TopMetal2 fill occupies the rest. The chip's TopMetal2 may
+therefore run only inside the lanes.
+
+Every signal pin carries ANTENNAGATEAREA and ANTENNADIFFAREA. The gate area
+is the sum over the input pins on the pin's net inside the block, and the
+diffusion area the sum over the output and antenna-diode pins on that net,
+both from the kit's LEF values in the routed database. The 27 inputs that
+nothing inside reads (for example ``s_axil_araddr[1:0]``) have a gate area
+of 0. OpenROAD reads the abstract, finds its size, pins, pads, obstructions
+and antenna data as stated here, and places it in a test top whose DEF it
+writes and reads again.
+
+6.2 Timing models and constraints
+---------------------------------
+
+Each Liberty file is written in a session with its own corner and mode
+alone, because with several corners loaded the fast view takes the slow
+corner's clock to output and would hide hold failures at the top. The
+session reads the SPEF of its corner and a copy of the block's constraints
+without ``set_driving_cell``, since the driving cell of the clock port would
+otherwise be counted into every arc. The models contain the block's 5%
+derates.
+
+The mbist models are written like the others, and they give the same arc
+at every port as the func models, because the BIST enable selects only the
+macros' ports inside the block. Sign-off's own port slacks of the two modes
+are equal too. The chip may therefore time mbist from either model.
+
+The SDC of each mode and corner holds the block's clocks at its pins, their
+uncertainty, the case analysis of ``test_mode`` and ``scan_en``, the port
+budgets and the reset bounds. The block's budgets count from the clock at
+the register nearest its mean arrival, which OpenSTA takes late on max paths
+and early on min paths. The SDC states both arrivals and adds them to every
+input and output delay, so that each delay counts from the clock at the
+block's pin. The chip's own latency to that pin adds to them. It sets
+propagated clocks, since OpenSTA leaves out the model's internal clock tree
+delay for an ideal clock.
+
+The models are checked in OpenSTA in a top that holds the model alone, with
+its ports wired to the block's pins, the SDC of that mode and corner, and
+the drivers and loads of the specification. The clock ports are left ideal
+at the pins. Each port's worst setup and hold slack is compared with that
+of the flat block, timed on sign-off's parasitics with the committed
+constraints. The check fails when a port is timed on one side only or when
+a slack differs by more than 0.6 ns. The next table gives the difference,
+model minus block, over every timed port apart from the resets.
+
+==========  ========================  ========================================
+View        Setup, ns                 Hold, ns
+==========  ========================  ========================================
+func slow   +0.10 to +0.58            +0.19 to +1.73 (``s_axis_tready``)
+func typ    +0.06 to +0.34            +0.13 to +1.00 (``s_axis_tready``)
+func fast   +0.04 to +0.21            +0.09 to +0.59 (``s_axis_tready``)
+shift slow  +0.10 to +0.48            +0.09 to +1.73 (``s_axis_tready``)
+shift typ   +0.06 to +0.26            +0.03 to +1.00 (``s_axis_tready``)
+shift fast  +0.03 to +0.18            -0.01 to +0.59 (``s_axis_tready``)
+==========  ========================  ========================================
+
+The mbist views give the figures of func. The model is optimistic at every
+port, and the check fails at the slow and typical corners of every mode on
+the hold of ``s_axis_tready``. The reports point to three causes.
+
+- The model carries one clock-to-output table for each output, from the
+  late path, so a hold check at the top reads the late delay. The shortest
+  path to ``s_axis_tready`` is 1.73 ns faster than its longest at the slow
+  corner, and the other outputs differ by about 0.4 ns.
+- Setup and hold constraints are scalars, taken at the ideal input slew of
+  the session, so the slew of the specification's ``sg13g2_buf_4`` into a
+  heavily loaded input is not counted (up to 0.58 ns on
+  ``s_axil_araddr[2]``).
+- The block's own figures count the derate between the late reference
+  register and the early capturing register, which the model's single
+  clock tree delay does not carry.
+
+Hold at the top must therefore be taken from the block's budgets (its own
+sign-off holds every output against a minimum outside delay of 0 ns) and not
+from the model's clock-to-output arcs.
+
+In func and mbist the resets carry a bound of 7.27 ns without clock latency,
+which no model arc can hold. They are compared but held to no limit. In
+shift they are ordinary inputs with the tester's 12 ns budget.
+
+6.3 Netlists and parasitics
+---------------------------
+
+The next table lists the three netlists and what each holds.
+
+=========================  ================  ===========================================
+File                       Instances         Content
+=========================  ================  ===========================================
+``magpie_pdr.v``           47,285            logic, scan, clock tree, ties and spares
+``magpie_pdr_physical.v``  173,215           the above with 125,930 fill, decap and
+                                             antenna-diode cells (IHP needs no taps)
+``magpie_pdr_lvs.v``       173,215           the above with VDD and VSS pins on the
+                                             block and on every cell, for LVS at chip
+                                             level
+=========================  ================  ===========================================
+
+OpenROAD links each against the kit's LEFs, and Yosys against cell stubs
+made from the same LEFs, with equal instance counts. The netlist without
+physical cells is the one that the gate-level checks simulate.
+
+The SPEF is extracted by OpenRCX with the platform's rules and the kit's
+via resistances, in the way that sign-off extracts. The slow and fast files
+scale the capacitance of the typical extraction by 1.12 and 0.88 in their
+headers, as sign-off's parasitics do, and keep the same resistance. For
+signoff-03 the three files are those of sign-off, byte for byte apart from
+the date. OpenSTA reads each onto the physical netlist, and every driver of
+a loaded net has parasitics. The 1,645 drivers without parasitics have no
+load (unread ports and unused outputs such as those of the spare cells).
+
+6.4 Spare cells
+---------------
+
+Each spare group holds three gates, a mux, two scan flops and three tie
+cells. Every spare input is tied, the flops' RESET_B high and every other
+input low. The map gives one line for each cell with its group, the box
+around the group, its master, its place and the tie of each input, so that a
+metal-only change can be scripted from it. Groups are found by their names
+(``spare_NN_ROLE``), not by their places. Its header states the 200 um reach
+and the reach measured on the database. For signoff-03 the map holds 68
+groups and 612 cells, and 16 cells lie beyond 200 um of a group, the
+farthest 210.3 um away.
 
 7. Scan
 =======

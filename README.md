@@ -95,6 +95,7 @@ once on a bad input (its usage text says how).
 | `scripts/check_layout.tcl` | spare groups (count, 200 um reach), decap in the free sites, utilization, clock arrival of port registers, macro clock lead |
 | `scripts/check_power` | share of flops behind clock gates, and idle against full-load power |
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, supply pads, chains and routing layers (in CI) |
+| `scripts/check_index.py` | no signed index that depends on a signal in a bit, element or part select of the elaborated RTL (Yosys read_slang, in CI) |
 
 The SDC sets no limit on clock-path slew, so no script checks it.
 
