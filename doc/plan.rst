@@ -331,11 +331,11 @@ bit, and a collision is always flagged. DataSN and the offset are kept as
 multiple of 256 PDUs or 8 MiB.
 
 The slot is read at PA1 of the beat that completes byte 19 (a command or a
-status) or byte 43 (a data PDU), and its data is at PA3, where the action is
-applied. For byte 19 the slot index comes from the compacted ITT byte itself.
-The word is written in the cycle after that PA3. A write is forwarded for
-three cycles after it is issued, which covers PDUs of one slot that come
-closer than the store's loop from read to write.
+status) or byte 43 (a data PDU or an R2T), and its data is at PA3, where the
+action is applied. For byte 19 the slot index comes from the compacted ITT
+byte itself. The word is written in the cycle after that PA3. A write is
+forwarded for three cycles after it is issued, which covers PDUs of one slot
+that come closer than the store's loop from read to write.
 
 5. Descriptor FIFO
 ==================

@@ -9,27 +9,34 @@ Magpie-PDR run table
 Each flow run that decided something is listed in the next table, with its
 record beside this file. Slack is setup at the slow corner in func, after the
 last stage reached; hold, overflow and DRC are given where the run reached the
-stage that measures them. Area is the standard-cell area without macros.
+stage that measures them. Area is the standard-cell area without macros,
+and cells the standard-cell count without fill, decap and diodes (after
+repair where the run repaired, else from synthesis).
 
-==========  =========  ================  ==========  ==========  ============  ==========  =========  =============
-Run         Commit     Stage reached     WNS (ns)    TNS (ns)    Hold (ns)     Overflow    DRC        Cells (um2)
-==========  =========  ================  ==========  ==========  ============  ==========  =========  =============
-place-01    f0e5f19    detailed place    -19.090     -27,607     not run       not run     not run    708,978
-synth-01    e749b45    synthesis         -           -           -             -           -          -
-place-02    e749b45    timing repair     -1.657      -344.4      not run       not run     not run    933,897
-route-01    a1bb4aa    global route      -2.59       -809        -0.07 fast    0           not run    not kept
-place-03    2636f07    timing repair     -0.069      -0.164      not run       not run     not run    not kept
-place-04    c8a484e    timing repair     -0.752      -86.2       not run       not run     not run    854,889
-place-05    476f6c1    timing repair     0.000       0           not run       not run     not run    843,017
-route-02    476f6c1    global route      -0.919      -115.5      -0.131 fast   0           not run    not kept
-place-06    2addb89    timing repair     -0.017      -0.017      not run       not run     not run    797,115
-route-03    e0e0f72    global route      -3.180      -99.0       -0.133 fast   0           not run    not kept
-route-04    9354a32    global route      -0.559      -6.3        not reached   not run     not run    not kept
-scan-01     82edcba    scan chains       -           -           -             -           -          -
-signoff-01  82edcba    sign-off          -1.711      -25.18      -0.099 fast   0           not run    not kept
-signoff-02  6d62364    sign-off          -0.379      -1.443      -0.019 fast   0           30         998,873
-signoff-03  e088acf    sign-off          -0.424      -18.31      -0.146 slow   0           30         1,005,230
-==========  =========  ================  ==========  ==========  ============  ==========  =========  =============
+==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
+Run         Commit     Stage reached     WNS (ns)    TNS (ns)    Hold (ns)     Overflow    DRC        Area (um2)     Cells
+==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
+place-01    f0e5f19    detailed place    -19.090     -27,607     not run       not run     not run    708,978        35,025
+synth-01    e749b45    synthesis         -           -           -             -           -          -              -
+place-02    e749b45    timing repair     -1.657      -344.4      not run       not run     not run    933,897        44,620
+route-01    a1bb4aa    global route      -2.59       -809        -0.07 fast    0           not run    not kept       not kept
+place-03    2636f07    timing repair     -0.069      -0.164      not run       not run     not run    not kept       not kept
+place-04    c8a484e    timing repair     -0.752      -86.2       not run       not run     not run    854,889        not kept
+place-05    476f6c1    timing repair     0.000       0           not run       not run     not run    843,017        36,094
+route-02    476f6c1    global route      -0.919      -115.5      -0.131 fast   0           not run    not kept       not kept
+place-06    2addb89    timing repair     -0.017      -0.017      not run       not run     not run    797,115        35,208
+route-03    e0e0f72    global route      -3.180      -99.0       -0.133 fast   0           not run    not kept       not kept
+route-04    9354a32    global route      -0.559      -6.3        not reached   not run     not run    not kept       not kept
+scan-01     82edcba    scan chains       -           -           -             -           -          -              -
+signoff-01  82edcba    sign-off          -1.711      -25.18      -0.099 fast   0           not run    not kept       46,629
+signoff-02  6d62364    sign-off          -0.379      -1.443      -0.019 fast   0           30         998,873        47,370
+signoff-03  e088acf    sign-off          -0.424      -18.31      -0.146 slow   0           30         1,005,230      47,553
+scan-02     46e0e39    post_cts          -0.308      not kept    not run       not run     not run    not kept       45,770
+cts-02      46e0e39    global route      -0.283      not kept    -0.086 fast   not kept    not run    not kept       not kept
+buffers-01  46e0e39    global route      -3.079      -244.2      -0.477 fast   86          not run    not kept       not kept
+eco-01      2f7994c    ECO               -0.275      -8.81       0.000         -           not run    not kept       not kept
+fill-01     2f7994c    DRC               -           -           -             -           0          -              -
+==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
 commits, as their records say; route-01 ran on the database of place-02.
@@ -39,3 +46,10 @@ command's, on extracted parasitics; signoff-01 was stopped before its DRC.
 signoff-02 ran 6d62364 with the shift-mode hold stage of e088acf and without
 its parser fix. Its WNS is the recovery slack, and its TNS adds setup and
 recovery. The 30 DRC markers of both runs are density markers.
+
+scan-02, cts-02, buffers-01, eco-01 and fill-01 ran on working copies in
+scratch folders, from databases of signoff-03, before the commit named,
+which holds what they decided. Their slack is from the flow's own reports
+(placement or global-route parasitics, and for eco-01 the stage's own
+extraction with both corners loaded), not from sign-off. fill-01's DRC is
+sign-off's, on the filled GDS of signoff-03's routing.
