@@ -151,3 +151,22 @@ R21   The changes themselves. Pair entries use only   minor     None. 256 stream
       each other, and an eviction now ends both                 EVICTIONS counts each eviction.
       directions of the older connection.
 ====  ==============================================  ========  ======================================  ==============================
+
+3. Finding after the RTL freeze
+===============================
+
+A finding made after the freeze is listed in the next table. It is the
+reason for the one change of function after the freeze.
+
+====  ==============================================  ========  ======================================  ==============================
+No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
+====  ==============================================  ========  ======================================  ==============================
+R22   A write of several bursts, each answered by an  serious   An R2T restarts the slot's expected     +test=tasks, the tasks_r2t
+      R2T. The slot kept one DataSN sequence for the            DataSN at 0 and its offset at the       cases: three bursts after
+      task, so the first Data-Out of the second burst           R2T's Buffer Offset, and a command      immediate and unsolicited
+      (DataSN 0 at the R2T's offset) was flagged                expects its unsolicited data after      data, wrong DataSN and offset
+      DATASN although the traffic was correct.                  the immediate data. Data-In counts on   after an R2T, an R2T without
+                                                                across the task.                        its task. They fail on the
+                                                                                                        frozen RTL. The stream
+                                                                                                        protocol model.
+====  ==============================================  ========  ======================================  ==============================

@@ -91,11 +91,18 @@ once on a bad input (its usage text says how).
 |---|---|
 | `scripts/scan_shift` | a pattern shifted through all 8 chains of the final netlist (Icarus) |
 | `scripts/xcheck` | no control output unknown after reset, four-state (Icarus), on the RTL and the final netlist |
-| `scripts/check_tm2.py` | no TopMetal2 in the GDS, and the kit's TM2.bR rule |
+| `scripts/bist_final` | the mbist bench case on the final netlist, all 15 macros with no fault and with a fault on each (Verilator) |
+| `scripts/check_tm2.py` | no net on TopMetal2, no fill in or within 5 um of a trunk lane, and the kit's TM2.bR rule on the filled GDS |
+| `scripts/check_antenna_strict` | the kit's antenna deck with diodes counted layer by layer (ratio up to 220 may stand) |
 | `scripts/check_layout.tcl` | spare groups (count, 200 um reach), decap in the free sites, utilization, clock arrival of port registers, macro clock lead |
 | `scripts/check_power` | share of flops behind clock gates, and idle against full-load power |
-| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, supply pads, chains and routing layers (in CI) |
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, macro orientation, supply pads, chain trace and chain-length bound, routing layers (in CI) |
 | `scripts/check_index.py` | no signed index that depends on a signal in a bit, element or part select of the elaborated RTL (Yosys read_slang, in CI) |
+
+`make handoff` reads every view back with the tool that consumes it
+(`scripts/readback_*`) and compares the port slacks of each timing model with
+the block's (`scripts/check_model.tcl`, `scripts/compare_slacks`).
+`scripts/cell_classes.tcl` counts the cells of a database by class.
 
 The SDC sets no limit on clock-path slew, so no script checks it.
 
@@ -123,12 +130,12 @@ Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks, the flow through detailed placement with its constraint, macro, supply, floorplan and chain checks, and `signoff --early` on the placed database |
+| `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks, the signed-index lint check, the flow through detailed placement with its constraint, macro, supply, floorplan and chain checks, and `signoff --early` on the placed database |
 | `make signoff` | Everything from synthesis to the filled GDS, then `signoff run` in every mode and corner with `--record`, then the own checks (outside CI, about 95 minutes at 8 threads) |
 | `make gds` | The flow to `build/flow/final.gds` |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlists, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, LEF with antenna data, Liberty and SDC for each mode and corner, netlists, SPEF for each corner and the spare-cell map in `build/handoff`, each read back (after `make signoff`, whose parasitics the model check reads) |
 | `make bench` | The twelve testbench runs through `signoff` |
 | `make place` | Synthesis through detailed placement and timing repair, with placed timing reports |
-| `make model` | Both Murphi models (outside CI, about ten minutes) |
+| `make model` | Both Murphi models (outside CI, about 17 minutes) |
 
 `build/` holds every generated file and is never committed.
