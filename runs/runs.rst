@@ -36,6 +36,7 @@ cts-02      46e0e39    global route      -0.283      not kept    -0.086 fast   n
 buffers-01  46e0e39    global route      -3.079      -244.2      -0.477 fast   86          not run    not kept       not kept
 eco-01      2f7994c    ECO               -0.275      -8.81       0.000         -           not run    not kept       not kept
 fill-01     2f7994c    DRC               -           -           -             -           0          -              -
+route-05    (next)     global route      -0.934      -11.02      -0.111 slow   0           not run    not kept       not kept
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
