@@ -170,3 +170,25 @@ R22   A write of several bursts, each answered by an  serious   An R2T restarts 
                                                                                                         frozen RTL. The stream
                                                                                                         protocol model.
 ====  ==============================================  ========  ======================================  ==============================
+
+4. Status of the layout findings
+================================
+
+The findings that only a layout can settle stand as in the next table,
+from run signoff-04.
+
+====  ==========  ==================================================================================
+No.   Status      Figures
+====  ==========  ==================================================================================
+R9    closed      Detailed routing ended with 0 violations with 414 TopMetal1 guides over the
+                  macros on 312 nets at global route, and the static IR drop is 1.00% against 1.6%.
+                  The shorts that the ECO stage left lie in Metal4 and Metal5 beside the west
+                  column, not on TopMetal1 over a stack.
+R10   open        The six root-gate enable registers are clocked 3.04 ns ahead of the mean in shift.
+                  They no longer end a chain, but the reset ports reach them through the
+                  synchronizer bypass of test_mode, so they stay port registers there.
+R11   open        The macro clock pins lead the register mean by 0.389 to 0.891 ns at slow, against
+                  0.65 to 0.85 ns, though hold is met into every macro in every mode and corner.
+                  The lead is a difference of cell delays, about 2.3 times shorter at the fast
+                  corner, so the window is judged at slow and hold repair covers fast.
+====  ==========  ==================================================================================

@@ -9,17 +9,17 @@ Magpie-PDR integration notes
 1. Block
 ========
 
-``magpie_pdr`` is a flat hardened block in IHP SG13G2, about 2,440 x 1,630 um,
-with 15 SRAM macros inside. It sits between the TCP segment classifier, which
-abuts its west edge, and the capture store manager, which is across the die
-to the east. Its ports and behaviour are given in the Magpie-PDR interface
-datasheet, and its design in the Magpie-PDR design plan. Routing and supply
-inside the block use Metal1 to TopMetal1. TopMetal2 over the block is left to
-the chip.
+``magpie_pdr`` is a flat hardened block in IHP SG13G2, 2,430.72 x 1,629.18 um
+(3.960 mm2), with 15 SRAM macros inside. It sits between the TCP segment
+classifier, which abuts its west edge, and the capture store manager, which
+is across the die to the east. Its ports and behaviour are given in the
+Magpie-PDR interface datasheet, and its design in the Magpie-PDR design
+plan. Signals and supplies inside the block use Metal1 to TopMetal1. On
+TopMetal2 the block carries only fill, outside the lanes that it keeps free
+for the chip's trunks (section 4.1).
 
-The layout has not been built yet, so pin positions, views and the
-spare-cell map below are planned. Their figures come from the design plan and
-will be replaced by the routed block's.
+Figures in these notes name the run that made them. The outline, pins and
+supply pads have been fixed since the RTL freeze and do not change.
 
 2. Clocks
 =========
@@ -74,26 +74,43 @@ during shift.
 =========
 
 The block has one supply rail pair, VDD and VSS. Its only supply pins are
-30 x 30 um TopMetal1 pads, one for each rail at five tap sites, placed as in
-the next table (x from the block's west edge, planned on the 2,440 um width).
-The chip's TopMetal2 trunks must cross the block over these sites and connect
-down to each pad.
+30 x 30 um TopMetal1 pads, one for each rail at five tap sites. The next
+table gives their lower left corners in the block's coordinates. The chip's
+TopMetal2 trunks cross the block over these sites and connect down to each
+pad.
 
-=========  ===========  =====================
-Edge       Fraction     x (planned)
-=========  ===========  =====================
-north      1/6          407 um
-north      1/2          1,220 um
-north      5/6          2,033 um
-south      1/3          813 um
-south      2/3          1,627 um
-=========  ===========  =====================
+=========  ========  ==================  ==================  ============
+Tap site   Edge      VDD x (um)          VSS x (um)          y (um)
+=========  ========  ==================  ==================  ============
+north_1    north     390.12              430.63              1,599.18
+north_2    north     1,200.36            1,240.87            1,599.18
+north_3    north     2,010.60            2,051.11            1,599.18
+south_1    south     795.24              835.75              0.00
+south_2    south     1,605.48            1,645.99            0.00
+=========  ========  ==================  ==================  ============
 
 The block's own static drop is held to 1.6% of the supply per rail at the
 workload's power, measured from these pads, which is 2% at 1.25 times that
-power. The drop in the chip's trunks up to the pads adds to it, so the chip's
-budget must allow for both. The first estimate of full-load power is 80 mW,
-about 16.7 mA a tap at 1.25 times that power (estimate).
+power. The drop in the chip's trunks up to the pads adds to it, so the
+chip's budget must allow for both. The next table gives the power figures
+at the typical corner and the drop that the block takes of the budget.
+
+=================================  ======================  ==========================================
+Item                               Value                   Source
+=================================  ======================  ==========================================
+Workload power                     75.7 mW               sign-off's power check, run signoff-04
+Static IR drop at that power       1.00% (12.1 mV)                  sign-off's IR check, run signoff-04
+Current a tap site at 1.25 times   about 15.8 mA                 workload power over five sites
+Idle power                         4.8% of the workload                own power check, run signoff-04
+BIST power                         about 72 mW (estimate)  kit energies, see below
+=================================  ======================  ==========================================
+
+BIST power is an estimate and has not been measured. March C- makes ten
+accesses of each word, half of them writes, one a cycle on every macro at
+137.5 MHz. At the kit's typical energies the macros then draw about 69 mW,
+1.3 times their draw under the workload (design plan, section 7.1), and the
+collars and the controller add a few mW. This lies below 1.25 times the
+workload's power, on which the grid's drop limit is set.
 
 4.1 TopMetal2 lanes
 -------------------
@@ -130,17 +147,26 @@ of the routed database of signoff-03.
 5. Pins
 =======
 
-The signal pins are placed by side as in the next table. The positions are
-planned and fixed by the block's LEF once it is built.
+The signal pins are placed by interface as in the next table, in the
+block's coordinates. Each pin is 0.72 um deep at the block's edge, and the
+LEF gives every pin's exact place.
 
-=====================================================  =====  =========================================
-Ports                                                  Side   Place
-=====================================================  =====  =========================================
-``s_axis_*``                                           west   over the height of the logic band
-``m_axis_*``                                           east   over the height of the logic band
-``s_axil_*``, ``irq``, ``clk``, ``reg_clk``,           south  in the two column channels, at about
-``rst_n``, ``reg_rst_n``, ``test_mode``, ``scan_*``           x = 850 um and x = 1,650 um
-=====================================================  =====  =========================================
+===================================================  =====  =========  ====================================
+Ports                                                Side   Layer      Place (um)
+===================================================  =====  =========  ====================================
+``s_axis_tvalid``, ``s_axis_tuser[130:0]``,          west   Metal3     y = 727.0 to 899.2, in the logic
+``s_axis_tready``, ``s_axis_tlast``,                                   band
+``s_axis_tkeep[7:0]``, ``s_axis_tdata[63:0]``
+``m_axis_tdata[127:0]``, ``m_axis_tvalid``,          east   Metal3     y = 362.5 to 865.6
+``m_axis_tready``
+``scan_out[7:0]``, ``scan_in[7:0]``                  south  Metal2     x = 805.0 to 819.4, west column
+                                                                       channel
+``clk``, ``test_mode``, ``scan_en``, ``rst_n``,      south  Metal2     x = 889.4 to 894.2, west column
+``reg_rst_n``, ``reg_clk``                                             channel
+``s_axil_*``, ``irq``                                south  Metal2,    x = 1,618.1 to 1,707.4, east column
+                                                            Metal4     channel (13 read-data pins on
+                                                                       Metal4)
+===================================================  =====  =========  ====================================
 
 6. Hand-off views
 =================
@@ -313,25 +339,60 @@ farthest 210.3 um away.
 7. Scan
 =======
 
-The scan ports are in the RTL and listed in the next table. Scan insertion
-connects them. Until then ``scan_out`` is low and ``scan_in`` unread.
+Every flop is a scan flop on one of 8 chains between ``scan_in[7:0]`` and
+``scan_out[7:0]``. The chains are stitched by placement and hold 1,024 or
+1,025 flops (8,193 in all, run signoff-04), within the bound of 1,100 flops of
+the design plan. Two lockup latches (``scan_lockup_*``) sit where a chain
+passes from ``reg_clk`` to ``clk`` flops. The macros are not scanned, and
+their capture registers are. The chain list with every flop in order is
+written by the flow beside the database.
 
-===============  =====  ==============================================================
-Port             Dir    Use
-===============  =====  ==============================================================
-``test_mode``    in     static 1 in test, bypasses the reset synchronizers
-``scan_en``      in     1 while shifting, opens the clock gates
-``scan_in``      in     8 chain inputs
-``scan_out``     out    8 chain outputs
-===============  =====  ==============================================================
+Shift runs at 25 MHz (40 ns) on both clocks with all 8 chains at once, so a
+pattern loads in 41.0 us. The ports in each mode must be driven as in the
+next table.
 
-The 8 chains hold at most 1,000 flops each and are stitched by placement
-(planned). A lockup latch sits wherever a chain passes between ``clk`` and
-``reg_clk`` flops. Shift runs at 40 ns on both clocks with ``test_mode`` and
-``scan_en`` at 1. The macros are not scanned and are tested by the block's
-memory BIST through AXI4-Lite.
+========  =============  ===========  ==================================================
+Mode      ``test_mode``  ``scan_en``  Notes
+========  =============  ===========  ==================================================
+func      0              0            functional use
+mbist     0              0            BIST through AXI4-Lite (section 8)
+shift     1              1            clocks at 40 ns, resets held high by the tester
+capture   1              0            one clock edge between loads, at 40 ns
+========  =============  ===========  ==================================================
 
-8. Timing at the top
+``test_mode`` is static in each mode. It routes both reset ports around
+their synchronizers, so the tester controls the flops' resets directly and
+must hold both high while shifting. ``scan_en`` opens every clock gate. In
+func and mbist the scan ports carry half of the core period each way (3.6
+ns), since the first and last flop of each chain are timed there although
+the chains are idle.
+
+8. Memory BIST
+==============
+
+The 15 macros are tested at speed by March C- through the registers in the
+next table (interface datasheet, section 7.3).
+
+===========  ======  ==========================================================
+Register     Offset  Use
+===========  ======  ==========================================================
+BIST_CTRL    0x020   bit 0 START, bit 1 INJECT, bits 7:4 INJECT_MACRO
+BIST_DONE    0x024   one bit a macro, set at the end of a run
+BIST_FAIL    0x028   one bit a macro, set for a macro whose compare failed
+STATUS       0x00C   bit 1 BIST_BUSY
+IRQ_STATUS   0x010   bit 0 BIST_DONE, write 1 to clear
+===========  ======  ==========================================================
+
+A run is started by writing START. Admission stops after the segment in
+progress, the pipeline drains, and the run takes all 15 macros at once.
+When IRQ_STATUS.BIST_DONE is set, BIST_DONE must read 0x7FFF and BIST_FAIL
+0. The initialization sweep then runs, and every stream and task is invalid
+afterwards. INJECT with INJECT_MACRO makes that macro alone fail, which
+checks the path to BIST_FAIL. The bench case ``test=mbist`` runs this
+procedure with no fault and with a fault on each macro in turn, on the RTL
+and on the final netlist (run signoff-04, passes).
+
+9. Timing at the top
 ====================
 
 The block's budgets count from the mean clock arrival at its registers. The
@@ -357,6 +418,6 @@ The top must also time the following.
 In func and mbist the resets are asynchronous to the block and need only
 their minimum lengths, and ``test_mode`` is static.
 
-An abstract written by OpenROAD carries no antenna data for the block's pins.
-The top should therefore place an antenna diode beside each block input and
-each gate that a block output drives.
+The abstract carries antenna gate and diffusion areas for every signal pin
+(section 6.1), so the chip's router can judge the nets that cross the
+block's edge.

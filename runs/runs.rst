@@ -31,12 +31,13 @@ scan-01     82edcba    scan chains       -           -           -             -
 signoff-01  82edcba    sign-off          -1.711      -25.18      -0.099 fast   0           not run    not kept       46,629
 signoff-02  6d62364    sign-off          -0.379      -1.443      -0.019 fast   0           30         998,873        47,370
 signoff-03  e088acf    sign-off          -0.424      -18.31      -0.146 slow   0           30         1,005,230      47,553
+signoff-04  e8593d9    sign-off          -0.563      -72.73      met           0           2          978,299        46,190
 scan-02     46e0e39    post_cts          -0.308      not kept    not run       not run     not run    not kept       45,770
 cts-02      46e0e39    global route      -0.283      not kept    -0.086 fast   not kept    not run    not kept       not kept
 buffers-01  46e0e39    global route      -3.079      -244.2      -0.477 fast   86          not run    not kept       not kept
 eco-01      2f7994c    ECO               -0.275      -8.81       0.000         -           not run    not kept       not kept
 fill-01     2f7994c    DRC               -           -           -             -           0          -              -
-route-05    (next)     global route      -0.934      -11.02      -0.111 slow   0           not run    not kept       not kept
+route-05    9b7f635    global route      -0.934      -11.02      -0.111 slow   0           not run    not kept       not kept
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
@@ -53,4 +54,6 @@ scratch folders, from databases of signoff-03, before the commit named,
 which holds what they decided. Their slack is from the flow's own reports
 (placement or global-route parasitics, and for eco-01 the stage's own
 extraction with both corners loaded), not from sign-off. fill-01's DRC is
-sign-off's, on the filled GDS of signoff-03's routing.
+sign-off's, on the filled GDS of signoff-03's routing. signoff-04 ran the
+flow of the commits named in its record, in one build folder, and its DRC
+count holds the 2 Via4 markers that the ECO stage's routes left.

@@ -19,8 +19,9 @@ set classes {
   spares       n {spare_*}
   lockups      n {scan_lockup_*}
   scan_enable  n {scan_en_buffer_*}
+  bist_tree    n {bist_root_* bist_column_* bist_macro_* bist_leaf_*}
   hold         n {hold*}
-  clock_tree   n {clk_* clkbuf* clkload* *_macro_route_* *_macro_stack_* *_macro_branch* *_clock *_clock_delay_*}
+  clock_tree   n {clk_* clkbuf* clkload* *_gate_head* *_macro_route_* *_macro_stack_* *_macro_branch* *_clock *_clock_delay_*}
   setup_repair n {rebuffer* split* clone* gate_clone*}
   electrical   n {place* wire* fanout* load_slew* gain* max_cap* max_length* buffer*}
   ties         m {sg13g2_tie*}
@@ -33,6 +34,7 @@ set labels {
   electrical   "electrical repair"
   hold         "hold buffers"
   scan_enable  "scan enable tree"
+  bist_tree    "BIST broadcast tree"
   clock_tree   "clock tree"
   ties         "tie cells"
   spares       "spares"
