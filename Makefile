@@ -241,9 +241,16 @@ $(BUILD)/route.odb: $(call stamp,$(BUILD)/global_route.odb flow/detail_route.tcl
 # The ECO stage places diodes on the nets still over the antenna ratio
 # and repairs the last timing misses on extracted wires. Nets that it
 # leaves over the ratio are listed in its report.
-$(BUILD)/eco.odb: $(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/decap.tcl flow/clock_trim.tcl flow/port_buffers.tcl flow/macro_antenna.txt $(CORNERS) $(LAYERS) $(SDC))
+$(BUILD)/eco.odb: $(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/eco_common.tcl flow/extract.tcl flow/decap.tcl flow/clock_trim.tcl flow/port_buffers.tcl flow/macro_antenna.txt $(CORNERS) $(LAYERS) $(SDC))
 	$(call run_stage,eco,INPUT_DB=$(BUILD)/route.odb OUTPUT_DB=$@ $(OPENROAD) flow/eco.tcl)
 	@cat $(REPORTS)/eco.txt
+
+# The closing stage mends what the ECO stage left by edits that it
+# chooses on the extracted wires (flow/close.tcl), and reroutes only
+# the nets that they change
+$(BUILD)/close.odb: $(call stamp,$(BUILD)/eco.odb flow/close.tcl flow/clock_slew.tcl flow/eco_common.tcl flow/extract.tcl flow/decap.tcl flow/port_buffers.tcl flow/macro_antenna.txt $(CORNERS) $(LAYERS) $(SDC))
+	$(call run_stage,close,INPUT_DB=$(BUILD)/eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/close.tcl)
+	@cat $(REPORTS)/close.txt
 
 # The table of antenna ratios inside the SRAM macros, by pin, that the
 # ECO stage reads. It is committed; this target writes it again from
@@ -251,10 +258,11 @@ $(BUILD)/eco.odb: $(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl 
 macro-antenna:
 	$(PYTHON_EXE) scripts/macro_antenna.py flow/macro_antenna.txt
 
-.PHONY: detail_route eco macro-antenna
+.PHONY: detail_route eco close macro-antenna
 
 detail_route: $(BUILD)/route.odb
 eco:          $(BUILD)/eco.odb
+close:        $(BUILD)/close.odb
 
 # ---------------------------------------------------------------
 # Metal fill and GDS
@@ -264,8 +272,8 @@ GDS_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef
 GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds \
              $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
-$(BUILD)/final.odb: $(call stamp,$(BUILD)/eco.odb flow/final.tcl)
-	$(call run_stage,final,INPUT_DB=$(BUILD)/eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/final.tcl)
+$(BUILD)/final.odb: $(call stamp,$(BUILD)/close.odb flow/final.tcl)
+	$(call run_stage,final,INPUT_DB=$(BUILD)/close.odb OUTPUT_DB=$@ $(OPENROAD) flow/final.tcl)
 
 # The DEF is streamed to streamed.gds and filled into final.gds. The
 # fill fails on any error, on TopMetal2 other than fill or inside a
@@ -381,20 +389,25 @@ scan_shift: $(HANDOFF)/magpie_pdr.v $(BUILD)/reorder.odb
 # if need be, then the sign-off command at every mode and corner. The
 # own scripts that read only the GDS or the netlist run beside it, and
 # those that read its parasitics after it; each runs even when another
-# fails, and their rows are gathered in $(OWN_ROWS).
+# fails, and their rows are gathered in $(OWN_ROWS). The target fails
+# when the sign-off command or any own check does.
 OWN_GDS_CHECKS  := check-tm2 check-antenna-strict scan_shift xcheck bist_final
 OWN_SPEF_CHECKS := check-layout check-power
 OWN_CHECKS      := $(OWN_GDS_CHECKS) $(OWN_SPEF_CHECKS)
 SIGNOFF_LOG     := build/signoff/signoff_run.log
+SIGNOFF_RC      := build/signoff/signoff_run.rc
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(HANDOFF)/magpie_pdr.v
 	@mkdir -p build/signoff
-	@{ signoff run signoff/magpie_pdr.toml --record --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_LOG) 2>&1 || true; } & \
+	@rm -f $(SIGNOFF_RC); \
+	{ signoff run signoff/magpie_pdr.toml --record --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_RC); } & \
 	gds=0; $(MAKE) --no-print-directory own-checks CHECKS="$(OWN_GDS_CHECKS)" ROWS=build/signoff/own_rows_gds.txt || gds=$$?; \
 	wait; cat $(SIGNOFF_LOG); \
 	spef=0; $(MAKE) --no-print-directory own-checks CHECKS="$(OWN_SPEF_CHECKS)" ROWS=build/signoff/own_rows_spef.txt || spef=$$?; \
 	cat build/signoff/own_rows_gds.txt build/signoff/own_rows_spef.txt > $(OWN_ROWS); \
-	test $$gds -eq 0 -a $$spef -eq 0
+	rc=$$(cat $(SIGNOFF_RC) 2>/dev/null || echo missing); \
+	echo "sign-off command exit $$rc, own checks on the GDS $$gds, on the parasitics $$spef"; \
+	test "$$rc" = 0 -a $$gds -eq 0 -a $$spef -eq 0
 
 # One list of own checks; alone it runs them all, one after another
 CHECKS ?= $(OWN_CHECKS)
