@@ -804,3 +804,19 @@ delayed by the trims, which cannot advance a late one.
 The lead and the window are measured again on the global routes and on the
 extraction of the ECO stage, where buffers ahead of a clock pin or a delay
 cell taken out of a macro branch make the last corrections.
+
+10.5 Closing edits on the clock
+-------------------------------
+
+The closing stage after the ECO stage (``flow/close.tcl``) reads the routed
+database on its own extraction and mends two things that the tree builder
+and the trims leave. A buffer of the tree whose output drives no pin, which
+the moves of far registers beside their leaf can leave (nine in signoff-17),
+is taken out with its net. A register clock pin whose slew at the typical
+corner exceeds 140 ps, 10 ps inside sign-off's 150 ps, is moved with the
+flip-flop clock pins within 40 um of it onto a new ``sg13g2_buf_8`` at their
+centre, fed from the same leaf net; in signoff-17 three capture registers in
+the gap of ``g_macro[10]``'s stack hung 185 um from their leaf buffer and
+read 160.7 ps. The moved registers arrive about one buffer delay later,
+which the stage's next extraction and sign-off judge; no port register or
+macro clock pin was among them in the trial on signoff-17's database.
