@@ -67,6 +67,9 @@ eco-08      not kept   ECO (stopped)     -0.619      -49.0       -0.045 fast   -
 eco-09      not kept   ECO (stopped)     -0.485      -45.6       0.000         -           0 router   not kept       not kept
 signoff-16  6e1a19a    global route      -0.617      -48.4       -0.041 slow   0           not run    not kept       not kept
 signoff-17  eea2ed8    sign-off          -0.021      -0.028      0.055         0           0          955,040        44,679
+close-01    07b3c1a    closing stage     -0.125      -0.613      0.000         -           0          not kept       not kept
+close-02    8d4c135    closing stage     -0.093      -0.333      0.000         -           0          not kept       not kept
+close-03    f963723    closing stage     0.000       0.000       0.000         -           0          not kept       not kept
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
@@ -165,3 +168,9 @@ in the global-route stage; its slack is that after design repair.
 signoff-17 is in record ``signoff_17_release_candidate.rst``. It ran ``make
 signoff`` from an empty build folder in a clean clone of eea2ed8, then ``make
 insertion-delay``; its verdict is SIGNOFF FAIL on setup and clock slew.
+
+close-01 to close-03 are in record ``close_01_03_closing_stage.rst``. They
+ran the closing stage by hand on signoff-17's ECO database, in scratch
+folders; their slack is on the stage's own extraction, whose report gives
+no positive slack.
+
