@@ -400,7 +400,7 @@ SIGNOFF_RC      := build/signoff/signoff_run.rc
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(HANDOFF)/magpie_pdr.v
 	@mkdir -p build/signoff
 	@rm -f $(SIGNOFF_RC); \
-	{ signoff run signoff/magpie_pdr.toml --record --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_LOG) 2>&1; echo $$? > $(SIGNOFF_RC); } & \
+	{ signoff run signoff/magpie_pdr.toml --record --out $(SIGNOFF_OUT) -j 8 > $(SIGNOFF_LOG) 2>&1 && rc=0 || rc=$$?; echo $$rc > $(SIGNOFF_RC); } & \
 	gds=0; $(MAKE) --no-print-directory own-checks CHECKS="$(OWN_GDS_CHECKS)" ROWS=build/signoff/own_rows_gds.txt || gds=$$?; \
 	wait; cat $(SIGNOFF_LOG); \
 	spef=0; $(MAKE) --no-print-directory own-checks CHECKS="$(OWN_SPEF_CHECKS)" ROWS=build/signoff/own_rows_spef.txt || spef=$$?; \

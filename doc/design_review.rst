@@ -295,13 +295,11 @@ R40   The enable registers' reset value is not        note      None. The sweep 
       clocked.                                                  by power control.
 ====  ==============================================  ========  ======================================  ==============================
 
-On the layout of signoff-17, the first candidate of release 1.3 to reach
-sign-off, the checks named above read as follows. Hold is met into every
-macro in every mode and corner (worst hold of the block +0.055 ns), and the
-macro clock pins lead the register mean by 0.683 to 0.781 ns at slow (R23).
-No port register lies beyond 300 ps of the clk mean (worst -0.217 ns), and
-port skew is 0.218 ns (R24, R29, R33). Setup misses by 0.021 ns at three
-parser endpoints fed by macro capture registers, which is not one of the
-cases above, and the clock slew misses at three clock pins in a macro gap
-(R31); both are listed in the release's pending rows. The scan shift
-simulation passes on the final netlist (R25).
+On the layout of signoff-19, release 1.3, the checks named above read as
+follows. Hold is met into every macro in every mode and corner (worst hold
+of the block +0.055 (shift, fast) ns), and the macro clock pins lead the register mean
+by 0.681 to 0.779 ns at slow (R23). No port register lies beyond 300 ps of the
+clk mean (0 (-0.240)), and port skew is 0.241 ns (R24, R29, R33).
+Setup is met in func and mbist (+0.242 ns) and the clock slew at
+typical is 107.4 ps (R31), after the closing stage mended signoff-17's
+two misses. The scan shift simulation passes on the final netlist (R25).

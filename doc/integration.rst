@@ -50,23 +50,25 @@ inside the block and must be checked at chip level.
 
 The chip's tree must balance to the block's insertion delay, which the next
 table gives from the ``clk`` and ``reg_clk`` ports to the register clock
-pins (signoff-13, extracted parasitics, func). Each pin counts midway between
-its early and late arrival. The minimum of ``clk`` is at the enable
-registers of the root clock gates (``u_parser_gate.enable_reg`` at slow),
-which are clocked ahead of the gates.
+pins (release 1.3, run signoff-19, extracted parasitics, func). Each pin
+counts midway between its early and late arrival. The minimum of ``clk`` is
+at the registers behind no clock gate, among them the enable registers of
+the root clock gates, which are clocked ahead of the gates.
 
 =======  =====================================  =====================================
 Corner   ``clk`` min / mean / max (ns)          ``reg_clk`` min / mean / max (ns)
 =======  =====================================  =====================================
-slow     1.199 / 4.119 / 4.705                  3.564 / 3.769 / 3.947
-typical  0.801 / 2.609 / 2.988                  2.233 / 2.365 / 2.470
-fast     0.570 / 1.757 / 2.007                  1.516 / 1.602 / 1.648
+slow     0.559 / 2.707 / 3.300                  2.364 / 2.486 / 2.631
+typical  0.367 / 1.715 / 2.130                  1.483 / 1.564 / 1.649
+fast     0.256 / 1.148 / 1.476                  1.007 / 1.061 / 1.103
 =======  =====================================  =====================================
 
-About 1.1 ns of the mean at slow is the trunk from the ``clk`` port to the
-root clock gates, and 0.4 to 0.5 ns the gates themselves. The leaf trees take
-1.5 to 2.3 ns, and the branch balance delays every branch to the latest,
-which is an inner clock gate's tree, by up to 1.2 ns of delay cells.
+Of the mean at slow, 0.737 ns is the trunk from the ``clk`` port to the
+root clock gates, 0.372 ns the gates and their head buffers, 0.563 ns
+the branch balance, 0.309 ns the inner gates and their feed buffers, and
+0.726 ns the leaf trees. Release 1.2 (run signoff-13) gave ``clk`` 1.199 /
+4.119 / 4.705 ns and ``reg_clk`` 3.564 / 3.769 / 3.947 ns at slow; a chip
+tree balanced to those figures must be balanced again to these.
 
 3. Resets
 =========

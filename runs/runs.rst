@@ -70,6 +70,8 @@ signoff-17  eea2ed8    sign-off          -0.021      -0.028      0.055         0
 close-01    07b3c1a    closing stage     -0.125      -0.613      0.000         -           0          not kept       not kept
 close-02    8d4c135    closing stage     -0.093      -0.333      0.000         -           0          not kept       not kept
 close-03    f963723    closing stage     0.000       0.000       0.000         -           0          not kept       not kept
+signoff-18  8d4c135    sign-off          0.069       0.000       0.055         0           0          955,712        44,692
+signoff-19  52acaab    sign-off          0.242       0.000       0.055         0           0          956,236        44,708
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
@@ -173,4 +175,11 @@ close-01 to close-03 are in record ``close_01_03_closing_stage.rst``. They
 ran the closing stage by hand on signoff-17's ECO database, in scratch
 folders; their slack is on the stage's own extraction, whose report gives
 no positive slack.
+
+signoff-18 and signoff-19 are in record ``signoff_18_19_release.rst``.
+Both ran ``make signoff`` from an empty build folder in a clean clone, side
+by side. signoff-18 (8d4c135) failed sign-off only on its two stale pending
+rows. signoff-19 was cloned at f963723 and moved to 52acaab, which changes
+only ``signoff/pending`` and two records, during its closing stage; its
+verdict on 52acaab is SIGNOFF PASS, and it is release 1.3.
 

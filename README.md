@@ -12,14 +12,61 @@ macros.
 
 `make signoff` takes the block from RTL to a filled GDS and runs the `signoff`
 command in all three modes (func, mbist and shift) at every corner, with the
-project's own checks. The block is signed off at release 1.2: the run of
-record, signoff-13, from an empty build folder on commit 2f15eef, gave
-SIGNOFF PASS with 29 checks passed, and every own check passed, so `make
-signoff` ended without an error. `signoff/pending` was empty at release
-1.2; it now holds the two misses of the release 1.3 candidate (see
-Release). The run records are in `runs/`.
+project's own checks. The block is signed off at release 1.3: the run of
+record, signoff-19, built from an empty build folder and judged commit
+52acaab (see Release for how its clone moved from f963723), gave SIGNOFF
+PASS with 29 checks passed, and every own check passed, so `make
+signoff` ended without an error. `signoff/pending` is empty. Release 1.2
+(commit 2f15eef, run signoff-13) stays buildable from its commit. The run
+records are in `runs/`.
 
 ## Release
+
+Release 1.3 is commit 52acaab, run signoff-19: the clock tree rebuilt for
+the layers it is routed on, with a closing stage after the ECO stage. The
+run cloned commit f963723 into an empty build folder and ran `make signoff`
+at 8 threads for the flow and 8 jobs for sign-off, then `make
+insertion-delay`, `make clock-report`, `make handoff` and `signoff run
+--release`. During its closing stage the clone was moved to 52acaab, which
+differs from f963723 only in `signoff/pending` (emptied) and two run
+records; no input of a stage changed, and sign-off judged 52acaab. Its
+verdict is SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
+faults and record do not apply), every own check passes. `make handoff` and `signoff run --release`
+ran on the same build after it; the record gives their results. A run from an empty build folder
+started at 52acaab itself was not made. Record
+`runs/signoff_18_19_release.rst` gives the figures, and
+`runs/close_01_03_closing_stage.rst` the closing stage's trials.
+
+| Figure | Release 1.2 (signoff-13) | Release 1.3 (signoff-19) |
+|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, func and mbist (ns) | +0.112 | +0.242 |
+| Hold, worst mode and corner (ns) | +0.045 (shift, fast) | +0.055 (shift, fast) |
+| Clock slew at typical (ps) | 124.8 | 107.4 |
+| Port skew, clk at slow (ns) | 0.228 | 0.241 |
+| Mean clk insertion, slow (ns) | 4.119 | 2.707 |
+| Clock cells (area, um2) | 4,810 (91,455) | 3,881 (75,423) |
+| Clock group, workload run at typical (mW) | 27.0 of 89.4 | 23.1 of 85.3 |
+| Placed cells | 46,740 | 44,708 |
+| Cell area (um2) | 990,595 | 956,236 |
+| Workload power, sign-off (mW) | 75.68 | 71.84 |
+| Clock group of that power (mW) | 25.66 | 22.09 |
+| Macro clock lead (ns) | 0.661 to 0.793 | 0.681 to 0.779 |
+| Port registers beyond 300 ps | 0 (-0.219) | 0 (-0.240) |
+
+Every target of release 1.3 is met: the mean `clk` insertion at slow is
+under 3.0 ns, the clock has fewer cells and draws less power than in
+release 1.2, and setup and hold are at least release 1.2's. The table
+above gives release 1.3's figures beside release 1.2's; the table of
+targets below still gives release 1.2's measurements (signoff-13).
+
+The first candidate of release 1.3 to reach sign-off, signoff-17 (commit
+eea2ed8), failed setup by 0.021 ns and the clock slew at three pins; the
+closing stage (`flow/close.tcl`) mends both (record
+`runs/signoff_17_release_candidate.rst`). signoff-18 (commit 8d4c135, from
+an empty build folder) met every limit with setup at +0.069 ns, but its
+commit still held the two pending rows, so sign-off failed on them
+("nothing fails under the pending row").
 
 Release 1.2 is commit 2f15eef, run signoff-13. The run ran `make signoff` from
 an empty build folder in a clean clone of that commit, at 8 threads for the
@@ -30,37 +77,9 @@ strict antenna deck, the port-register window, the macro clock lead, spare
 groups and decap, clock gating and idle power, TopMetal2, memory BIST, scan
 shift and the four-state check. `make handoff` built every view from the
 release database and read each back, and all nine timing-model comparisons
-pass (largest difference 0.51 ns). The figures in this README and
-`runs/signoff.csv` come from that run. The commits after 2f15eef change the clock
-tree, the routing layers and the global-route stage for release 1.3, which is
-not signed off (next paragraph).
-
-A release 1.3 is in work: the clock tree rebuilt for the layers it is
-routed on, to bring down the insertion delay that the chip's tree balances
-to and the clock's cells and power. Its first candidate to reach sign-off,
-run signoff-17 on commit eea2ed8 (from an empty build folder, at 8 threads),
-gave SIGNOFF FAIL on two small misses: setup by 0.021 ns at three endpoints
-(`u_context_loop.g_macro[3].u_sram.rd_data[4]` to `u_pdu_parser.p2_start[7]`
-the worst), and the clock slew at three register clock pins of the context
-loop's `g_macro[10]` (160.7 ps against 150 ps at typical). They stand in
-`signoff/pending`. Release 1.3 is therefore not declared, and the commits
-after 2f15eef are not signed off. The next table compares the candidate with
-release 1.2; record `runs/signoff_17_release_candidate.rst` gives the
-causes, and records `runs/route_10_13_clock_tree.rst` to
-`runs/signoff_16_reroute.rst` the way there.
-
-| Figure | Release 1.2 (signoff-13) | Candidate (signoff-17) |
-|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF FAIL |
-| Setup, func and mbist (ns) | +0.112 | -0.021 (3 endpoints) |
-| Hold, worst mode and corner (ns) | +0.045 (shift, fast) | +0.055 |
-| Clock slew at typical (ps) | 124.8 | 160.7 (3 pins) |
-| Port skew (ns) | 0.228 | 0.218 |
-| Mean clk arrival (ns) | 4.119 | 2.710 |
-| Placed cells | 46,740 | 44,679 |
-| Cell area (um2) | 990,595 | 955,040 |
-| Workload power (mW) | 75.68 | 71.94 |
-| Clock group of that power (mW) | 25.66 | 22.21 |
+pass (largest difference 0.51 ns). The figures of the table of targets come
+from that run; `runs/signoff.csv` holds signoff-19's, which the `signoff`
+command wrote with `--record`.
 
 Release 1.2 trims the clock tree on the ECO stage's extraction, so that the
 port registers and the macro clock pins meet the plan's windows, buffers the
@@ -79,16 +98,25 @@ databases. Release 1.0, commit 4552538 (run signoff-07), had the verdict
 SIGNOFF FAIL. Their records are `runs/signoff_09_11_ports_tracks.rst` and
 `runs/signoff_06_07_release.rst`.
 
-Known weaknesses of release 1.2, none of them a failed check, are listed in
-the record of signoff-13, section 7: the flow held no bound on a clock
-net's detour (the trunk's first net ran 859 um beyond its pins), the branch
-balance of the clock tree spends up to 1.2 ns of delay cells, and the ECO
-stage lays the decap and fill cells again and routes the whole block in each
-of its rounds. Main now routes the clock nets on Metal4 to TopMetal1
-(`flow/layers.tcl`), bounds their detours at global route and feeds the
-inner clock gates from their root gate's head; the ECO stage is unchanged
-(records `runs/eco_07_09_held_route.rst` and
-`runs/signoff_17_release_candidate.rst`).
+Known weaknesses of release 1.3, none of them a failed check:
+
+- The ECO stage did not reach its aims: it starts at -1.420 ns on its own
+  extraction (aim -0.2 ns; -0.619 in release 1.2), lays the decap and fill
+  cells again in each round, and took 3,875 s alone in signoff-17 (aim
+  1,522 s). The global-route stage's last full route is not repaired.
+- The flow's own timing reads the kit's standard-cell Liberty (revision
+  0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3): on
+  the same parasitics the flow read the worst setup path of signoff-17
+  0.16 ns slower than sign-off did. Sign-off's figures are those of the
+  older views.
+- The SDC picks the reference register of the port budgets when it is read.
+  The ECO and closing stages read it before their extraction, sign-off
+  after; which register those stages pick was not traced.
+- The branch balance still spends 530 clock cells (0.56 ns of the mean at
+  slow), and 24 clock nets reach over 100 um beyond their pins, each listed
+  with its reason.
+
+Release 1.2's weaknesses are listed in the record of signoff-13, section 7.
 
 ## RTL freeze
 
@@ -119,7 +147,9 @@ table (lower left corners, um).
 
 ## Targets and results
 
-Every figure below names the run that made it. signoff-13 ran `make
+The table below is release 1.2's; release 1.3's figures are in the
+Release section and in `runs/signoff_18_19_release.rst`. Every figure
+below names the run that made it. signoff-13 ran `make
 signoff` on commit 2f15eef from an empty build folder, as the Release
 section says. Its sign-off figures are those of the `signoff` command on the
 routed and filled layout, and are in `runs/signoff.csv`. The own checks ran
@@ -224,7 +254,7 @@ Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks, the signed-index lint check, the flow through detailed placement with its constraint, macro, supply, floorplan and chain checks, and `signoff --early` on the placed database |
-| `make signoff` | Everything from synthesis to the filled GDS, then `signoff run` in every mode and corner with `--record`, with the own checks that read only the GDS or the netlist beside it and those that read its parasitics after it (outside CI; in signoff-13, from an empty folder, the stages took 99 minutes at 8 threads, 51 of them in the ECO stage, and sign-off 36 more, most of it in the DRC, with the own checks after it) |
+| `make signoff` | Everything from synthesis to the filled GDS, with the ECO stage and the closing stage on the routed block, then `signoff run` in every mode and corner with `--record`, with the own checks that read only the GDS or the netlist beside it and those that read its parasitics after it; it fails when the `signoff` command or an own check fails (outside CI; in signoff-19, from an empty folder beside another full run, the stages took 182 minutes at 8 threads, 80 of them in the ECO stage and 46 in the closing stage, and sign-off and the own checks 43 more) |
 | `make insertion-delay` | The clock insertion delay of `clk` and `reg_clk` at each corner on the signed-off parasitics (after `make signoff`) |
 | `make clock-report` | The clock insertion by tree segment at each corner, the macro leads, the clock cells by class, the detoured clock nets and the clock power of the workload run (after `make signoff`) |
 | `make macro-antenna` | Writes `flow/macro_antenna.txt` again from the kit's SRAM layouts and antenna deck (about 30 s) |
