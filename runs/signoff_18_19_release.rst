@@ -53,7 +53,11 @@ ended without an error ("sign-off command exit 0, own checks on the GDS 0,
 on the parasitics 0"). Setup is +0.242 ns in func and mbist at slow, hold
 +0.055 ns (shift, fast), the clock slew 107.4 ps at typical.
 ``make handoff`` and ``signoff run --release`` ran on the same build after
-it, side by side (section 6).
+it, side by side. ``make handoff`` built every view and read each back
+("handoff: every view built and read back"), and the nine timing-model
+comparisons (three modes at three corners, setup and hold) pass with no
+port over 0.6 ns; the largest difference is 0.442 ns. For
+``signoff run --release`` see section 6.
 
 3. Sign-off figures
 ===================
@@ -130,8 +134,9 @@ alone would take.
 6. What failed, was left out or stays weak
 ==========================================
 
-- ``make handoff`` and ``signoff run --release`` on signoff-19's build were
-  still running when this record was first committed.
+- ``signoff run --release`` on signoff-19's build was still running when
+  this record was committed; the closing note of the release gives its
+  verdict if it ended in time.
 - A run from an empty build folder started at 52acaab itself was not made;
   signoff-19's clone was moved from f963723 to 52acaab during its closing
   stage (section 1).
