@@ -120,10 +120,10 @@ at the typical corner and the drop that the block takes of the budget.
 =================================  ======================  ==========================================
 Item                               Value                   Source
 =================================  ======================  ==========================================
-Workload power                     75.7 mW                 sign-off's power check, run signoff-13
-Static IR drop at that power       1.03% (12.4 mV)         sign-off's IR check, run signoff-13
-Current a tap site at 1.25 times   about 15.8 mA           workload power over five sites
-Idle power                         5.2% of the workload    own power check, run signoff-13
+Workload power                     71.8 mW                 sign-off's power check, run signoff-19
+Static IR drop at that power       0.96% (11.5 mV)         sign-off's IR check, run signoff-19
+Current a tap site at 1.25 times   about 15.0 mA           workload power over five sites
+Idle power                         4.5% of the workload    own power check, run signoff-19
 BIST power                         about 72 mW (estimate)  kit energies, see below
 =================================  ======================  ==========================================
 
@@ -164,7 +164,7 @@ connect to the pads from there.
 
 The fill alone gives the block 36.5% TopMetal2 density against the kit's
 25% minimum (TM2.c), with no trunk counted. This figure comes from the fill
-of run signoff-13.
+of runs signoff-13 and signoff-19, which give the same.
 
 5. Pins
 =======
@@ -198,7 +198,11 @@ builds them from the routed and filled database (``final.odb``) and the GDS
 of the project's flow, and then reads each back with the tool that consumes
 it. The target fails on any error of a build or a read-back. The figures in
 this section come from ``make handoff`` on the database of run signoff-13,
-the run of release 1.2, which built every view and read each back.
+the run of release 1.2, which built every view and read each back. On the
+database of run signoff-19, the run of release 1.3, ``make handoff`` also
+built every view and read each back, and all nine model comparisons pass
+(largest difference 0.442 ns); the table of differences below was not
+written again for it.
 
 ==============  ===============================  ===========================================  ==========================================
 View            Files                            Source                                       Read back by
