@@ -31,8 +31,8 @@ insertion-delay`, `make clock-report`, `make handoff` and `signoff run
 differs from f963723 only in `signoff/pending` (emptied) and two run
 records; no input of a stage changed, and sign-off judged 52acaab. Its
 verdict is SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
-faults and record do not apply), every own check passes. `make handoff` on the same build built every view,
-read each back, and passed all nine timing-model comparisons (largest
+faults and record do not apply), and every own check passes. `make
+handoff` on the same build built every view, read each back, and passed all nine timing-model comparisons (largest
 difference 0.442 ns); `signoff run --release` on that build was still
 running when this was written. A run from an empty build folder
 started at 52acaab itself was not made. Record
@@ -117,6 +117,10 @@ Known weaknesses of release 1.3, none of them a failed check:
 - The branch balance still spends 530 clock cells (0.56 ns of the mean at
   slow), and 24 clock nets reach over 100 um beyond their pins, each listed
   with its reason.
+- The closing stage (`flow/close.tcl`) adds 1,835 to 2,753 s, and repeats
+  about 60 lines of the ECO stage's round and its drive-buffer insertion;
+  they were left as run for the release. Section 10.5 of the plan, which
+  describes its clock edits, has had no review of its own.
 
 Release 1.2's weaknesses are listed in the record of signoff-13, section 7.
 
