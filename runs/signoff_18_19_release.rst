@@ -56,8 +56,10 @@ on the parasitics 0"). Setup is +0.242 ns in func and mbist at slow, hold
 it, side by side. ``make handoff`` built every view and read each back
 ("handoff: every view built and read back"), and the nine timing-model
 comparisons (three modes at three corners, setup and hold) pass with no
-port over 0.6 ns; the largest difference is 0.442 ns. For
-``signoff run --release`` see section 6.
+port over 0.6 ns; the largest difference is 0.442 ns. ``signoff run
+--release`` gave SIGNOFF PASS with 30 checks passed (frozen, rebuilt,
+levels and faults do not apply; its record check passed 19 of 19 items
+against ``runs/signoff.csv``).
 
 3. Sign-off figures
 ===================
@@ -134,9 +136,6 @@ alone would take.
 6. What failed, was left out or stays weak
 ==========================================
 
-- ``signoff run --release`` on signoff-19's build was still running when
-  this record was committed; the closing note of the release gives its
-  verdict if it ended in time.
 - A run from an empty build folder started at 52acaab itself was not made;
   signoff-19's clone was moved from f963723 to 52acaab during its closing
   stage (section 1).

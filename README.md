@@ -33,8 +33,9 @@ records; no input of a stage changed, and sign-off judged 52acaab. Its
 verdict is SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
 faults and record do not apply), and every own check passes. `make
 handoff` on the same build built every view, read each back, and passed all nine timing-model comparisons (largest
-difference 0.442 ns); `signoff run --release` on that build was still
-running when this was written. A run from an empty build folder
+difference 0.442 ns), and `signoff run --release` on that build gave
+SIGNOFF PASS with 30 checks passed (its record check compared the 19
+figures of `runs/signoff.csv`). A run from an empty build folder
 started at 52acaab itself was not made. Record
 `runs/signoff_18_19_release.rst` gives the figures, and
 `runs/close_01_03_closing_stage.rst` the closing stage's trials.
