@@ -529,6 +529,7 @@ set origins {
   head        "flow head buffers"                {u_*_gate_head*}
   macro       "flow macro branches"              {*_macro_branch *_macro_route_* *_macro_stack_* *_macro_clock}
   reach       "flow reach and split buffers"     {clk_reach_* clk_split_*}
+  close       "closing stage (clk_close_*)"      {clk_close_*}
   builder     "tree builder"                     {clkbuf_* delaybuf_*}
   dummy       "tree builder dummy loads"         {clkload*}
   root_gate   "root gates"                       {*.u_gate.u_cell}
