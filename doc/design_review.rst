@@ -303,3 +303,76 @@ clk mean (0 (-0.240)), and port skew is 0.241 ns (R24, R29, R33).
 Setup is met in func and mbist (+0.242 ns) and the clock slew at
 typical is 107.4 ps (R31), after the closing stage mended signoff-17's
 two misses. The scan shift simulation passes on the final netlist (R25).
+
+6. Review of the closing edits
+==============================
+
+Section 10.5 of the plan, which describes the closing stage's clock edits,
+was reviewed the same way, with only the requirements, the plan and the
+interface datasheet. The review worked the macro lead, the port-register
+window, transfers between ``clk`` and ``reg_clk``, scan shift with its
+lockups, memory BIST, hold at the fast corner, the clock slew, gated
+branches and the wake-up through the section. Its findings are listed in
+the next table. The review found the text ambiguous on which pins move, and
+R41 to R43 and R49 rest on that reading. The stage moves only pins of the
+offending pin's leaf net, and section 10.5 now says so. A register behind a
+clock gate keeping its gate, shift setup, the macro read path and the
+wake-up sequence were worked without a fault.
+
+====  ==============================================  ========  ======================================  ==============================
+No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
+====  ==============================================  ========  ======================================  ==============================
+R41   Plan section 10.5 did not say that only the     serious   The stage takes only flip-flop pins of  Sign-off equivalence and
+      clock pins of the offending pin's own leaf net            the same leaf net, so each moved        crossings on the final
+      move. Read so, a flip-flop of another gate, of            register keeps its clock and gate.      netlist. Scan shift
+      the free-running tap or of reg_clk within 40              Section 10.5 now says so.               simulation.
+      um could be moved onto that net and take the
+      wrong clock or enable.
+
+R42   Wake-up from idle. Moved onto a gated leaf,     serious   As R41. A free-running or tap-clocked   +test=idle on the RTL.
+      the s_axis_tvalid input register or a root                register is never on a gated leaf net.  Sign-off equivalence on the
+      gate's enable register would stop in sleep,                                                       final netlist.
+      and s_axis_tready would not rise by cycle c+3.
+
+R43   The moved group had no size bound, and a 40 um  serious   As R41. A leaf net carries at most 8    Sign-off fanout, slew and
+      circle in the band holds about 23 flip-flops,             pins, so the new buffer drives at most  capacitance.
+      against the fanout limit of 8.                            8. Section 10.5 now says so.
+
+R44   The trigger is the slew of register clock pins  minor     None. Sign-off's clock slew limit is    Sign-off clock slew at
+      at the typical corner. Pins of gates, latches             150 ps at register clock pins at        typical. Sign-off slew on
+      and buffers, and the slow corner, are not                 typical, and the SDC sets no            every pin at slow and fast.
+      read.                                                     clock-path transition. Every other
+                                                                clock pin keeps Liberty's limit.
+
+R45   The new buffer stands at the centre of the      minor     None. The buffer's input pin keeps      Sign-off slew at slow and
+      moved pins, so the long wire stays on its                 Liberty's slew limit, and the later     fast. Sign-off setup and hold.
+      input pin and the moved registers sit one                 arrival is judged as in R46 to R48.
+      stage later.
+
+R46   Nothing keeps a port register out of the        minor     None. The window is judged again on     Sign-off port skew. Layout
+      moves, and the port-register window was last              the final database.                     check of the port-register
+      corrected in the ECO stage.                                                                       window.
+
+R47   A moved capture or collar register next to a    minor     None. The lead is judged again on the   Layout check of the macro
+      macro changes the macro clock lead by one                 final database.                         clock lead. Sign-off hold in
+      buffer delay.                                                                                     func and mbist at fast.
+
+R48   A hop into a moved register loses one buffer    minor     The stage's next round repairs hold at  Sign-off hold in func, mbist
+      delay of hold, and section 10.5 named no hold             the fast corner in func on its own      and shift at fast.
+      repair after the moves.                                   extraction. Section 10.5 now says so.
+
+R49   A spare flip-flop within 40 um could be taken   minor     As R41. A spare flop's tied clock pin   Hand-off spare read-back on
+      onto the clock, which would make the spare map            is on no leaf net.                      the final database.
+      wrong.
+
+R50   Section 10.5 did not say how a routed database  minor     Section 10.5 now gives the steps. The   Sign-off DRC, LVS and
+      is edited: legal sites, layers and rules of               detour bound is checked at global       antennas. Layout check of
+      the new nets, their detour bound and decap.               route only.                             decap. New clock nets of the
+                                                                                                        stage: not bounded, listed as
+                                                                                                        a weakness.
+
+R51   Unloaded buffers are taken out before the       note      None. Each group is one leaf net, so a  Clock report on the final
+      moves, and two groups could share a pin.                  pin belongs to one group, and the leaf  database (clock buffers that
+                                                                buffer keeps the new buffer as its      drive nothing).
+                                                                load.
+====  ==============================================  ========  ======================================  ==============================

@@ -813,10 +813,25 @@ database on its own extraction and mends two things that the tree builder
 and the trims leave. A buffer of the tree whose output drives no pin, which
 the moves of far registers beside their leaf can leave (nine in signoff-17),
 is taken out with its net. A register clock pin whose slew at the typical
-corner exceeds 140 ps, 10 ps inside sign-off's 150 ps, is moved with the
-flip-flop clock pins within 40 um of it onto a new ``sg13g2_buf_8`` at their
-centre, fed from the same leaf net; in signoff-17 three capture registers in
-the gap of ``g_macro[10]``'s stack hung 185 um from their leaf buffer and
-read 160.7 ps. The moved registers arrive about one buffer delay later,
-which the stage's next extraction and sign-off judge; no port register or
-macro clock pin was among them in the trial on signoff-17's database.
+corner exceeds 140 ps, 10 ps inside sign-off's 150 ps, is moved onto a new
+``sg13g2_buf_8`` fed from its own leaf net, together with the other
+flip-flop clock pins of that net within 40 um of it. Only pins of the same
+leaf net move, so each moved register keeps its clock and its gate, the
+tied clock pins of spare flops are never taken, and the new buffer drives
+at most the leaf's eight pins. In signoff-17 three capture registers in the
+gap of ``g_macro[10]``'s stack hung 185 um from their leaf buffer and read
+160.7 ps. The buffer stands at the centre of the moved pins, so the long
+wire stays on its input, and the moved registers arrive about one buffer
+delay later. No port register or macro clock pin was among them in
+signoff-17 or signoff-19.
+
+Each round legalizes only the new and resized cells and reroutes only the
+nets whose pins changed, on the layers and rules of section 10.2. The next
+round's extraction judges the moves, and its hold repair at the fast corner
+in func mends a hop into a moved register that lost hold. The decap and
+fill cells are taken out before the first edits and laid once after the
+last round, with one more detailed route and extraction. The macro clock
+lead, the port-register window and hold in every mode are judged again on
+the final database by sign-off and the layout check. The detour bound of
+section 10.2 is checked at global route only, so a clock net that this
+stage adds or reroutes has no bound.
