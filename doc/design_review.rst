@@ -295,14 +295,14 @@ R40   The enable registers' reset value is not        note      None. The sweep 
       clocked.                                                  by power control.
 ====  ==============================================  ========  ======================================  ==============================
 
-On the layout of signoff-19, release 1.3, the checks named above read as
+On the layout of signoff-21, release 1.3, the checks named above read as
 follows. Hold is met into every macro in every mode and corner (worst hold
-of the block +0.055 (shift, fast) ns), and the macro clock pins lead the register mean
-by 0.681 to 0.779 ns at slow (R23). No port register lies beyond 300 ps of the
-clk mean (0 (-0.240)), and port skew is 0.241 ns (R24, R29, R33).
-Setup is met in func and mbist (+0.242 ns) and the clock slew at
-typical is 107.4 ps (R31), after the closing stage mended signoff-17's
-two misses. The scan shift simulation passes on the final netlist (R25).
+of the block +0.050 ns, shift at fast), and the macro clock pins lead the
+register mean by 0.680 to 0.778 ns at slow (R23). No port register lies
+beyond 300 ps of the clk mean (farthest -0.236 ns), and port skew is 0.237
+ns (R24, R29, R33). Setup is met in func and mbist (+0.163 ns) and the
+clock slew at typical is 104.4 ps (R31). The scan shift simulation passes
+on the final netlist (R25).
 
 6. Review of the closing edits
 ==============================
@@ -322,17 +322,17 @@ wake-up sequence were worked without a fault.
 ====  ==============================================  ========  ======================================  ==============================
 No.   Failing case                                    Severity  Fix, or reason for none                 Covered by
 ====  ==============================================  ========  ======================================  ==============================
-R41   Plan section 10.5 did not say that only the     serious   The stage takes only flip-flop pins of  Sign-off equivalence and
-      clock pins of the offending pin's own leaf net            the same leaf net, so each moved        crossings on the final
-      move. Read so, a flip-flop of another gate, of            register keeps its clock and gate.      netlist. Scan shift
+R41   Plan section 10.5 did not say that only the     serious   The stage takes only flip-flop pins of  Sign-off equivalence of every
+      clock pins of the offending pin's own leaf net            the same leaf net, so each moved        register's clock and edge on
+      move. Read so, a flip-flop of another gate, of            register keeps its clock and gate.      the final netlist. Scan shift
       the free-running tap or of reg_clk within 40              Section 10.5 now says so.               simulation.
       um could be moved onto that net and take the
       wrong clock or enable.
 
-R42   Wake-up from idle. Moved onto a gated leaf,     serious   As R41. A free-running or tap-clocked   +test=idle on the RTL.
-      the s_axis_tvalid input register or a root                register is never on a gated leaf net.  Sign-off equivalence on the
-      gate's enable register would stop in sleep,                                                       final netlist.
-      and s_axis_tready would not rise by cycle c+3.
+R42   Wake-up from idle. Moved onto a gated leaf,     serious   As R41. A free-running or tap-clocked   Sign-off test=idle on the
+      the s_axis_tvalid input register or a root                register is never on a gated leaf net.  final netlist. Sign-off
+      gate's enable register would stop in sleep,                                                       equivalence of every
+      and s_axis_tready would not rise by cycle c+3.                                                    register's clock.
 
 R43   The moved group had no size bound, and a 40 um  serious   As R41. A leaf net carries at most 8    Sign-off fanout, slew and
       circle in the band holds about 23 flip-flops,             pins, so the new buffer drives at most  capacitance.
@@ -371,8 +371,17 @@ R50   Section 10.5 did not say how a routed database  minor     Section 10.5 now
                                                                                                         stage: not bounded, listed as
                                                                                                         a weakness.
 
-R51   Unloaded buffers are taken out before the       note      None. Each group is one leaf net, so a  Clock report on the final
-      moves, and two groups could share a pin.                  pin belongs to one group, and the leaf  database (clock buffers that
-                                                                buffer keeps the new buffer as its      drive nothing).
-                                                                load.
+R51   Unloaded buffers are taken out before the       note      None. Each group is one leaf net, so a  The closing stage's report of
+      moves, and two groups could share a pin.                  pin belongs to one group, and the leaf  the clock buffers that drive
+                                                                buffer keeps the new buffer as its      nothing, in each editing
+                                                                load.                                   round.
 ====  ==============================================  ========  ======================================  ==============================
+
+On the layout of signoff-21, the closing stage moved three register clock
+pins of one leaf net onto ``clk_close_0`` and took out nine clock buffers
+that drove nothing, all in its first round; its later editing rounds found
+none (R51). Sign-off proved every register's clock and edge equal to the
+synthesised netlist (R41, R42), test=idle passed on the final netlist
+(R42), and fanout, slew and capacitance passed (R43 to R45). The port
+window, macro lead and hold read as in section 5 (R46 to R48), and the
+spare map of ``make handoff`` was read back (R49).

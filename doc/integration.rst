@@ -50,7 +50,7 @@ inside the block and must be checked at chip level.
 
 The chip's tree must balance to the block's insertion delay, which the next
 table gives from the ``clk`` and ``reg_clk`` ports to the register clock
-pins (release 1.3, run signoff-19, extracted parasitics, func). Each pin
+pins (release 1.3, run signoff-21, extracted parasitics, func). Each pin
 counts midway between its early and late arrival. The minimum of ``clk`` is
 at the registers behind no clock gate, among them the enable registers of
 the root clock gates, which are clocked ahead of the gates.
@@ -58,15 +58,15 @@ the root clock gates, which are clocked ahead of the gates.
 =======  =====================================  =====================================
 Corner   ``clk`` min / mean / max (ns)          ``reg_clk`` min / mean / max (ns)
 =======  =====================================  =====================================
-slow     0.559 / 2.707 / 3.300                  2.364 / 2.486 / 2.631
-typical  0.367 / 1.715 / 2.130                  1.483 / 1.564 / 1.649
-fast     0.256 / 1.148 / 1.476                  1.007 / 1.061 / 1.103
+slow     0.559 / 2.707 / 3.301                  2.364 / 2.500 / 2.624
+typical  0.368 / 1.715 / 2.130                  1.483 / 1.573 / 1.644
+fast     0.256 / 1.148 / 1.477                  1.011 / 1.071 / 1.107
 =======  =====================================  =====================================
 
-Of the mean at slow, 0.737 ns is the trunk from the ``clk`` port to the
+Of the mean at slow, 0.738 ns is the trunk from the ``clk`` port to the
 root clock gates, 0.372 ns the gates and their head buffers, 0.563 ns
 the branch balance, 0.309 ns the inner gates and their feed buffers, and
-0.726 ns the leaf trees. Release 1.2 (run signoff-13) gave ``clk`` 1.199 /
+0.725 ns the leaf trees. Release 1.2 (run signoff-13) gave ``clk`` 1.199 /
 4.119 / 4.705 ns and ``reg_clk`` 3.564 / 3.769 / 3.947 ns at slow; a chip
 tree balanced to those figures must be balanced again to these.
 
@@ -120,10 +120,10 @@ at the typical corner and the drop that the block takes of the budget.
 =================================  ======================  ==========================================
 Item                               Value                   Source
 =================================  ======================  ==========================================
-Workload power                     71.8 mW                 sign-off's power check, run signoff-19
-Static IR drop at that power       0.96% (11.5 mV)         sign-off's IR check, run signoff-19
+Workload power                     71.8 mW                 sign-off's power check, run signoff-21
+Static IR drop at that power       0.96% (11.5 mV)         sign-off's IR check, run signoff-21
 Current a tap site at 1.25 times   about 15.0 mA           workload power over five sites
-Idle power                         4.5% of the workload    own power check, run signoff-19
+Idle power                         4.5% of the workload    own power check, run signoff-21
 BIST power                         about 72 mW (estimate)  kit energies, see below
 =================================  ======================  ==========================================
 
@@ -164,7 +164,7 @@ connect to the pads from there.
 
 The fill alone gives the block 36.5% TopMetal2 density against the kit's
 25% minimum (TM2.c), with no trunk counted. This figure comes from the fill
-of runs signoff-13 and signoff-19, which give the same.
+of runs signoff-13, signoff-19 and signoff-21, which give the same.
 
 5. Pins
 =======

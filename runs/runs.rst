@@ -72,6 +72,9 @@ close-02    8d4c135    closing stage     -0.093      -0.333      0.000         -
 close-03    f963723    closing stage     0.000       0.000       0.000         -           0          not kept       not kept
 signoff-18  8d4c135    sign-off          0.069       0.000       0.055         0           0          955,712        44,692
 signoff-19  52acaab    sign-off          0.242       0.000       0.055         0           0          956,236        44,708
+close-04    d89c772    closing stage     0.000       0.000       0.000         -           0          not kept       not kept
+signoff-20  629fed0    sign-off (stop)   not read    not read    not read      0           not read   not kept       not kept
+signoff-21  d89c772    sign-off          0.163       0.000       0.050         0           0          955,975        44,699
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
@@ -181,5 +184,14 @@ Both ran ``make signoff`` from an empty build folder in a clean clone, side
 by side. signoff-18 (8d4c135) failed sign-off only on its two stale pending
 rows. signoff-19 was cloned at f963723 and moved to 52acaab, which changes
 only ``signoff/pending`` and two records, during its closing stage; its
-verdict on 52acaab is SIGNOFF PASS, and it is release 1.3.
+verdict on 52acaab is SIGNOFF PASS, and it was the first run of release
+1.3.
+
+close-04, signoff-20 and signoff-21 are in record
+``signoff_20_21_release.rst``. close-04 ran the closing stage's new decap
+step by hand on signoff-19's closing database, with its decap and fill
+taken out and the stage's rounds set to none, in a scratch folder. signoff-20 and signoff-21 ran ``make
+signoff`` from an empty build folder in clean clones, side by side.
+signoff-20 repeated signoff-19's stages exactly and was stopped in
+sign-off. signoff-21 gave SIGNOFF PASS, and it is release 1.3.
 

@@ -13,49 +13,47 @@ macros.
 `make signoff` takes the block from RTL to a filled GDS and runs the `signoff`
 command in all three modes (func, mbist and shift) at every corner, with the
 project's own checks. The block is signed off at release 1.3: the run of
-record, signoff-19, built from an empty build folder and judged commit
-52acaab (see Release for how its clone moved from f963723), gave SIGNOFF
-PASS with 29 checks passed, and every own check passed, so `make
-signoff` ended without an error. `signoff/pending` is empty. Release 1.2
-(commit 2f15eef, run signoff-13) stays buildable from its commit. The run
-records are in `runs/`.
+record, signoff-21, built commit d89c772 from an empty build folder and
+gave SIGNOFF PASS with 29 checks passed, and every own check passed, so
+`make signoff` ended without an error. `signoff/pending` is empty. Release
+1.2 (commit 2f15eef, run signoff-13) stays buildable from its commit. The
+run records are in `runs/`.
 
 ## Release
 
-Release 1.3 is commit 52acaab, run signoff-19: the clock tree rebuilt for
-the layers it is routed on, with a closing stage after the ECO stage. The
-run cloned commit f963723 into an empty build folder and ran `make signoff`
-at 8 threads for the flow and 8 jobs for sign-off, then `make
-insertion-delay`, `make clock-report`, `make handoff` and `signoff run
---release`. During its closing stage the clone was moved to 52acaab, which
-differs from f963723 only in `signoff/pending` (emptied) and two run
-records; no input of a stage changed, and sign-off judged 52acaab. Its
-verdict is SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
-faults and record do not apply), and every own check passes. `make
-handoff` on the same build built every view, read each back, and passed all nine timing-model comparisons (largest
-difference 0.442 ns), and `signoff run --release` on that build gave
-SIGNOFF PASS with 30 checks passed (its record check compared the 19
-figures of `runs/signoff.csv`). A run from an empty build folder
-started at 52acaab itself was not made. Record
-`runs/signoff_18_19_release.rst` gives the figures, and
+Release 1.3 is commit d89c772, run signoff-21: the clock tree rebuilt for
+the layers it is routed on, with a closing stage after the ECO stage, and
+both stages laying the decap and fill cells once. The run cloned d89c772
+into an empty build folder and ran `make signoff` at 8 threads for the flow
+and 8 jobs for sign-off, then `make insertion-delay`, `make clock-report`,
+`make handoff` and `signoff run --release` on the same build. Its verdict
+is SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and
+record do not apply), and every own check passes. `make handoff` on the
+same build built every view, read each back, and passed all nine
+timing-model comparisons (largest difference 0.442 ns), and `signoff run
+--release` on that build gave SIGNOFF PASS with 30 checks passed (its
+record check compared the 19 figures of `runs/signoff.csv`). Record `runs/signoff_20_21_release.rst` gives the figures and
+the ECO stage's change, `runs/signoff_18_19_release.rst` the first run of
+the release (signoff-19, commit 52acaab, SIGNOFF PASS, built from a clone
+that was moved from f963723 during its closing stage), and
 `runs/close_01_03_closing_stage.rst` the closing stage's trials.
 
-| Figure | Release 1.2 (signoff-13) | Release 1.3 (signoff-19) |
+| Figure | Release 1.2 (signoff-13) | Release 1.3 (signoff-21) |
 |---|---|---|
 | Verdict | SIGNOFF PASS | SIGNOFF PASS |
-| Setup, func and mbist (ns) | +0.112 | +0.242 |
-| Hold, worst mode and corner (ns) | +0.045 (shift, fast) | +0.055 (shift, fast) |
-| Clock slew at typical (ps) | 124.8 | 107.4 |
-| Port skew, clk at slow (ns) | 0.228 | 0.241 |
+| Setup, func and mbist (ns) | +0.112 | +0.163 |
+| Hold, worst mode and corner (ns) | +0.045 (shift, fast) | +0.050 (shift, fast) |
+| Clock slew at typical (ps) | 124.8 | 104.4 |
+| Port skew, clk at slow (ns) | 0.228 | 0.237 |
 | Mean clk insertion, slow (ns) | 4.119 | 2.707 |
 | Clock cells (area, um2) | 4,810 (91,455) | 3,881 (75,423) |
 | Clock group, workload run at typical (mW) | 27.0 of 89.4 | 23.1 of 85.3 |
-| Placed cells | 46,740 | 44,708 |
-| Cell area (um2) | 990,595 | 956,236 |
+| Placed cells | 46,740 | 44,699 |
+| Cell area (um2) | 990,595 | 955,975 |
 | Workload power, sign-off (mW) | 75.68 | 71.84 |
-| Clock group of that power (mW) | 25.66 | 22.09 |
-| Macro clock lead (ns) | 0.661 to 0.793 | 0.681 to 0.779 |
-| Port registers beyond 300 ps | 0 (-0.219) | 0 (-0.240) |
+| Clock group of that power (mW) | 25.66 | 22.08 |
+| Macro clock lead (ns) | 0.661 to 0.793 | 0.680 to 0.778 |
+| Port registers beyond 300 ps | 0 (-0.219) | 0 (-0.236) |
 
 Every target of release 1.3 is met: the mean `clk` insertion at slow is
 under 3.0 ns, the clock has fewer cells and draws less power than in
@@ -81,7 +79,7 @@ groups and decap, clock gating and idle power, TopMetal2, memory BIST, scan
 shift and the four-state check. `make handoff` built every view from the
 release database and read each back, and all nine timing-model comparisons
 pass (largest difference 0.51 ns). The figures of the table of targets come
-from that run; `runs/signoff.csv` holds signoff-19's, which the `signoff`
+from that run; `runs/signoff.csv` holds signoff-21's, which the `signoff`
 command wrote with `--record`.
 
 Release 1.2 trims the clock tree on the ECO stage's extraction, so that the
@@ -103,25 +101,27 @@ SIGNOFF FAIL. Their records are `runs/signoff_09_11_ports_tracks.rst` and
 
 Known weaknesses of release 1.3, none of them a failed check:
 
-- The ECO stage did not reach its aims: it starts at -1.420 ns on its own
-  extraction (aim -0.2 ns; -0.619 in release 1.2), lays the decap and fill
-  cells again in each round, and took 3,875 s alone in signoff-17 (aim
-  1,522 s). The global-route stage's last full route is not repaired.
+- The ECO stage did not reach all its aims. It lays the decap and fill
+  cells once and reroutes only the nets each round changed, and took
+  2,211 s in signoff-21 (4,826 s in signoff-19; aim 1,522 s, half of
+  signoff-13's). Its round 0 still starts at -1.420 ns on its own
+  extraction (aim -0.2 ns; -0.619 in release 1.2). That is a reset
+  recovery path through a buffer that the global-route stage left over its
+  capacitance limit, since that stage does not repair after its last full
+  route.
+- Setup at sign-off is +0.163 ns, 0.079 ns less than signoff-19's, and
+  hold +0.050 ns. Both are above release 1.2's.
 - The flow's own timing reads the kit's standard-cell Liberty (revision
   0.1.4), and sign-off reads the flow platform's copy (revision 0.1.3): on
   the same parasitics the flow read the worst setup path of signoff-17
   0.16 ns slower than sign-off did. Sign-off's figures are those of the
   older views.
-- The SDC picks the reference register of the port budgets when it is read.
-  The ECO and closing stages read it before their extraction, sign-off
-  after; which register those stages pick was not traced.
 - The branch balance still spends 530 clock cells (0.56 ns of the mean at
-  slow), and 24 clock nets reach over 100 um beyond their pins, each listed
-  with its reason.
-- The closing stage (`flow/close.tcl`) adds 1,835 to 2,753 s, and repeats
-  about 60 lines of the ECO stage's round and its drive-buffer insertion;
-  they were left as run for the release. Section 10.5 of the plan, which
-  describes its clock edits, has had no review of its own.
+  slow), and 24 clock nets reach over 100 um beyond their pins at global
+  route, each listed with its reason. A clock net that the closing stage adds or reroutes has
+  no detour bound (review finding R50).
+- The closing stage (`flow/close.tcl`) adds 2,177 s. A review of its clock
+  edits (design review, section 6) changed only the plan's text.
 
 Release 1.2's weaknesses are listed in the record of signoff-13, section 7.
 
@@ -261,7 +261,7 @@ Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: `signoff` lock, design, bench, coverage and mutant checks, the signed-index lint check, the flow through detailed placement with its constraint, macro, supply, floorplan and chain checks, and `signoff --early` on the placed database |
-| `make signoff` | Everything from synthesis to the filled GDS, with the ECO stage and the closing stage on the routed block, then `signoff run` in every mode and corner with `--record`, with the own checks that read only the GDS or the netlist beside it and those that read its parasitics after it; it fails when the `signoff` command or an own check fails (outside CI; in signoff-19, from an empty folder beside another full run, the stages took 182 minutes at 8 threads, 80 of them in the ECO stage and 46 in the closing stage, and sign-off and the own checks 43 more) |
+| `make signoff` | Everything from synthesis to the filled GDS, with the ECO stage and the closing stage on the routed block, then `signoff run` in every mode and corner with `--record`, with the own checks that read only the GDS or the netlist beside it and those that read its parasitics after it; it fails when the `signoff` command or an own check fails (outside CI; in signoff-21, from an empty folder beside another full run, the stages took 135 minutes at 8 threads, 37 of them in the ECO stage and 36 in the closing stage, and sign-off and the own checks 53 more) |
 | `make insertion-delay` | The clock insertion delay of `clk` and `reg_clk` at each corner on the signed-off parasitics (after `make signoff`) |
 | `make clock-report` | The clock insertion by tree segment at each corner, the macro leads, the clock cells by class, the detoured clock nets and the clock power of the workload run (after `make signoff`) |
 | `make macro-antenna` | Writes `flow/macro_antenna.txt` again from the kit's SRAM layouts and antenna deck (about 30 s) |
