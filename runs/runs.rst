@@ -75,6 +75,7 @@ signoff-19  52acaab    sign-off          0.242       0.000       0.055         0
 close-04    d89c772    closing stage     0.000       0.000       0.000         -           0          not kept       not kept
 signoff-20  629fed0    sign-off (stop)   not read    not read    not read      0           not read   not kept       not kept
 signoff-21  d89c772    sign-off          0.163       0.000       0.050         0           0          955,975        44,699
+gr-01       b3c91a4    global route      -0.220      not read    not read      not read    not run    not kept       not kept
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
@@ -194,4 +195,9 @@ taken out and the stage's rounds set to none, in a scratch folder. signoff-20 an
 signoff`` from an empty build folder in clean clones, side by side.
 signoff-20 repeated signoff-19's stages exactly and was stopped in
 sign-off. signoff-21 gave SIGNOFF PASS, and it is release 1.3.
+
+gr-01 is in the same record. It repaired slew and capacitance after the
+global-route stage's last full route and routed the block in full again,
+in a scratch clone with the change uncommitted, and was stopped during
+the global-route stage; its slack is on the global-route estimate.
 

@@ -167,12 +167,39 @@ kit's Liberty, 0.16 ns slower than sign-off's views on signoff-17's worst
 path. signoff-19 ran beside another run, and signoff-21 beside signoff-20,
 so the times are longer than a run alone would take.
 
-7. What failed, was left out or stays weak
+7. Trial gr-01: repair after the last full route
+================================================
+
+gr-01 tried the cause of section 2 at global route, in a scratch clone of
+b3c91a4 on signoff-21's clock-tree database, at 8 threads. After the
+stage's last full route it repaired slew and capacitance on the global
+routes with the stage's 25% margins and routed the block in full again,
+twice at most. On the estimate with the BIST enable free, the misses moved
+rather than went:
+
+======================================  =====  ===========  ==========
+After                                   Slew   Capacitance  Setup (ns)
+======================================  =====  ===========  ==========
+Last full route of the stage            9      2            -0.222
+Repair (40 buffers), full route again   1      4            -0.220
+======================================  =====  ===========  ==========
+
+The second full route put three register outputs at 340 to 350 fF that
+the first had left under the limit (``wb_sequence[9]_reg``,
+``g_macro[9]`` read data bits 8 and 2). The trial was stopped in its
+second repair's full route and was not routed in detail, so its round-0
+slack was not measured. A repair that converges needs the repaired nets
+routed alone, which the incremental router refused with overflow in
+signoff-15 and left without routes in signoff-16 (records
+``signoff_15_congestion.rst`` and ``signoff_16_reroute.rst``). The flow was
+not changed.
+
+8. What failed, was left out or stays weak
 ==========================================
 
 - The ECO stage's round-0 slack is still -1.420 ns on its own extraction
-  (aim -0.2 ns), for the causes in section 2. Its time is 2,211 s (aim
-  1,522 s).
+  (aim -0.2 ns), for the causes in section 2; trial gr-01 (section 7) did
+  not remove them. Its time is 2,211 s (aim 1,522 s).
 - Setup at sign-off is 0.079 ns less than signoff-19's and hold 0.005 ns
   less. Both stay above release 1.2's.
 - signoff-20 was stopped in sign-off and has no verdict.
