@@ -108,7 +108,8 @@ Known weaknesses of release 1.3, none of them a failed check:
   extraction (aim -0.2 ns; -0.619 in release 1.2). That is a reset
   recovery path through a buffer that the global-route stage left over its
   capacitance limit, since that stage does not repair after its last full
-  route.
+  route. A repair there followed by another full route (trial gr-01)
+  moved the misses to other nets instead of clearing them.
 - Setup at sign-off is +0.163 ns, 0.079 ns less than signoff-19's, and
   hold +0.050 ns. Both are above release 1.2's.
 - The flow's own timing reads the kit's standard-cell Liberty (revision
