@@ -208,7 +208,7 @@ $(BUILD)/post_cts.odb: $(call stamp,$(BUILD)/reorder.odb flow/post_cts.tcl flow/
 $(BUILD)/shift_hold.odb: $(call stamp,$(BUILD)/post_cts.odb flow/shift_hold.tcl $(CORNERS) $(LAYERS) $(SDC))
 	$(call run_stage,shift_hold,INPUT_DB=$(BUILD)/post_cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/shift_hold.tcl)
 
-$(BUILD)/global_route.odb: $(call stamp,$(BUILD)/shift_hold.odb flow/global_route.tcl flow/clock_trim.tcl flow/port_buffers.tcl flow/clock_detours.txt scripts/check_clock_detours.py $(CORNERS) $(LAYERS) $(SDC))
+$(BUILD)/global_route.odb: $(call stamp,$(BUILD)/shift_hold.odb flow/global_route.tcl flow/clock_trim.tcl flow/port_buffers.tcl flow/eco_common.tcl flow/macro_antenna.txt flow/clock_detours.tcl flow/clock_detours.txt scripts/check_clock_detours.py $(CORNERS) $(LAYERS) $(SDC))
 	$(call run_stage,global_route,INPUT_DB=$(BUILD)/shift_hold.odb OUTPUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
 	@sed -n '/Final congestion report/,/^Total/p' $(LOGS)/global_route.log > $(REPORTS)/overflow.txt
 	@test -s $(REPORTS)/overflow.txt || { echo "global_route: no overflow table in the log"; rm -f $@; exit 1; }
@@ -248,9 +248,10 @@ $(BUILD)/eco.odb: $(call stamp,$(BUILD)/route.odb flow/eco.tcl flow/eco_common.t
 # The closing stage mends what the ECO stage left by edits that it
 # chooses on the extracted wires (flow/close.tcl), and reroutes only
 # the nets that they change
-$(BUILD)/close.odb: $(call stamp,$(BUILD)/eco.odb flow/close.tcl flow/clock_slew.tcl flow/eco_common.tcl flow/extract.tcl flow/decap.tcl flow/port_buffers.tcl flow/macro_antenna.txt $(CORNERS) $(LAYERS) $(SDC))
+$(BUILD)/close.odb: $(call stamp,$(BUILD)/eco.odb flow/close.tcl flow/clock_slew.tcl flow/eco_common.tcl flow/extract.tcl flow/decap.tcl flow/port_buffers.tcl flow/macro_antenna.txt flow/clock_detours.tcl flow/clock_detours.txt scripts/check_clock_detours.py $(CORNERS) $(LAYERS) $(SDC))
 	$(call run_stage,close,INPUT_DB=$(BUILD)/eco.odb OUTPUT_DB=$@ $(OPENROAD) flow/close.tcl)
 	@cat $(REPORTS)/close.txt
+	@python3 scripts/check_clock_detours.py $(REPORTS)/close_clock_detours.txt flow/clock_detours.txt || { rm -f $@; exit 1; }
 
 # The table of antenna ratios inside the SRAM macros, by pin, that the
 # ECO stage reads. It is committed; this target writes it again from

@@ -4,7 +4,8 @@
 """Usage:
   python3 scripts/check_clock_detours.py REPORT LIST
 
-REPORT is the global-route stage's clock_detours.txt, LIST the
+REPORT is the clock-detour report of the global-route or the closing
+stage (clock_detours.txt, close_clock_detours.txt), LIST the
 committed flow/clock_detours.txt. Exits 1 on any failure.
 """
 import fnmatch

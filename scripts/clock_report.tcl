@@ -16,7 +16,6 @@ set views {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 set mismatch_limit 0.001
-set detour_limit   100.0
 
 proc fail {message} {
   puts "clock_report: $message"
@@ -643,37 +642,17 @@ foreach group {Clock Sequential Combinational Macro Total} {
 # ---------------------------------------------------------------
 # Guides
 # ---------------------------------------------------------------
-# Half perimeter of the guides' box against that of the pins, as the
-# global route stage reports it
-set guided 0
+# Guide detours, as the global-route stage measures them
+source flow/clock_detours.tcl
+set detours [clock_detours [dict values $typed]]
+set guided [llength $detours]
 set far 0
-set widest 0.0
-set widest_net ""
-foreach net [dict values $typed] {
-  set guides [$net getGuides]
-  if {![llength $guides] || [llength [$net getITerms]] < 2} continue
-  incr guided
-  set px1 1e12; set py1 1e12; set px2 -1e12; set py2 -1e12
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set px1 [expr {min($px1, [$box xMin])}]; set py1 [expr {min($py1, [$box yMin])}]
-    set px2 [expr {max($px2, [$box xMax])}]; set py2 [expr {max($py2, [$box yMax])}]
-  }
-  set gx1 $px1; set gy1 $py1; set gx2 $px2; set gy2 $py2
-  foreach guide $guides {
-    set box [$guide getBox]
-    set gx1 [expr {min($gx1, [$box xMin])}]; set gy1 [expr {min($gy1, [$box yMin])}]
-    set gx2 [expr {max($gx2, [$box xMax])}]; set gy2 [expr {max($gy2, [$box yMax])}]
-  }
-  set extra [expr {(($gx2 - $gx1) + ($gy2 - $gy1) - ($px2 - $px1) - ($py2 - $py1)) / double($dbu)}]
-  if {$extra > $detour_limit} {
+foreach entry $detours {
+  if {[lindex $entry 0] > $detour_limit} {
     incr far
   }
-  if {$extra > $widest} {
-    set widest $extra
-    set widest_net [$net getName]
-  }
 }
+lassign [lindex $detours 0] widest widest_net
 out ""
 if {$guided} {
   out [format "clock nets whose guides reach beyond their pins' box by more than %.0f um: %d of %d guided (widest %.1f um, %s)" \
