@@ -73,7 +73,8 @@ $(HANDOFF_CONSTRAINTS)/func.sdc: $(SDC)
 # Each session also writes the early model, for min analysis at the
 # top, into early/ under the same file name
 HANDOFF_VIEWS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
-HANDOFF_MODELS := $(HANDOFF_VIEWS:%=$(HANDOFF)/magpie_pdr_%.lib) $(HANDOFF_VIEWS:%=$(HANDOFF)/early/magpie_pdr_%.lib)
+HANDOFF_MODELS := $(HANDOFF_VIEWS:%=$(HANDOFF)/magpie_pdr_%.lib) $(HANDOFF_VIEWS:%=$(HANDOFF)/early/magpie_pdr_%.lib) \
+                  $(HANDOFF_VIEWS:%=$(HANDOFF)/magpie_pdr_%.sdc)
 
 $(HANDOFF)/magpie_pdr_%.lib $(HANDOFF)/magpie_pdr_%.sdc $(HANDOFF)/early/magpie_pdr_%.lib: $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS)/func.sdc \
     flow/handoff_sdc.tcl $(call stamp,$(HANDOFF_DB) $(HANDOFF_SCRIPT) $(SDC))

@@ -189,6 +189,11 @@ if {$view eq "liberty"} {
   read_sdc $::env(HANDOFF_CONSTRAINTS)/$mode.sdc
   set_propagated_clock [all_clocks]
 
+  # Remove the source latency, which the chip constraints set again at the
+  # top; the early model and the budgets would otherwise hold reg_clk's
+  # 0.1 ns lead and trail of shift twice.
+  unset_clock_latency -source [all_clocks]
+
   set applied $out_dir/logs/liberty_${mode}_$corner.sdc
   write_sdc -no_timestamp $applied
   set channel [open $applied]
