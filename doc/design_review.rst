@@ -295,14 +295,16 @@ R40   The enable registers' reset value is not        note      None. The sweep 
       clocked.                                                  by power control.
 ====  ==============================================  ========  ======================================  ==============================
 
-On the layout of signoff-21, release 1.3, the checks named above read as
+On the layout of signoff-22, release 1.4, signed off on the kit's
+standard-cell Liberty (revision 0.1.4), the checks named above read as
 follows. Hold is met into every macro in every mode and corner (worst hold
-of the block +0.050 ns, shift at fast), and the macro clock pins lead the
-register mean by 0.680 to 0.778 ns at slow (R23). No port register lies
-beyond 300 ps of the clk mean (farthest -0.236 ns), and port skew is 0.237
-ns (R24, R29, R33). Setup is met in func and mbist (+0.163 ns) and the
-clock slew at typical is 104.4 ps (R31). The scan shift simulation passes
-on the final netlist (R25).
+of the block +0.035 ns, shift at fast; +0.046 ns into ``B_DIN[22]`` of
+``g_macro[4]`` in func at fast), and the macro clock pins lead the register
+mean by 0.706 to 0.794 ns at slow (R23). No port register lies beyond
+300 ps of the clk mean (farthest -0.236 ns), and port skew is 0.236 ns
+(R24, R29, R33). Setup is met in func and mbist (+0.073 ns) and the clock
+slew at typical is 108.7 ps (R31). The scan shift simulation passes on the
+final netlist (R25).
 
 6. Review of the closing edits
 ==============================
@@ -366,10 +368,10 @@ R49   A spare flip-flop within 40 um could be taken   minor     As R41. A spare 
       wrong.
 
 R50   Section 10.5 did not say how a routed database  minor     Section 10.5 now gives the steps. The   Sign-off DRC, LVS and
-      is edited: legal sites, layers and rules of               detour bound is checked at global       antennas. Layout check of
-      the new nets, their detour bound and decap.               route only.                             decap. New clock nets of the
-                                                                                                        stage: not bounded, listed as
-                                                                                                        a weakness.
+      is edited: legal sites, layers and rules of               clock nets that the stage adds or       antennas. Layout check of
+      the new nets, their detour bound and decap.               reroutes are held to the detour bound   decap. The closing stage's
+                                                                of section 10.2, and the stage fails    detour check, which fails the
+                                                                on one beyond it that is not listed.    stage.
 
 R51   Unloaded buffers are taken out before the       note      None. Each group is one leaf net, so a  The closing stage's report of
       moves, and two groups could share a pin.                  pin belongs to one group, and the leaf  the clock buffers that drive
@@ -377,10 +379,12 @@ R51   Unloaded buffers are taken out before the       note      None. Each group
                                                                 load.                                   round.
 ====  ==============================================  ========  ======================================  ==============================
 
-On the layout of signoff-21, the closing stage moved three register clock
-pins of one leaf net onto ``clk_close_0`` and took out nine clock buffers
-that drove nothing, all in its first round; its later editing rounds found
-none (R51). Sign-off proved every register's clock and edge equal to the
+On the layouts of signoff-21 and signoff-22, the closing stage moved three
+register clock pins of one leaf net onto ``clk_close_0`` and took out nine
+clock buffers that drove nothing, all in its first round; its later editing
+rounds found none (R51). In signoff-22 its detour check read the 10 clock
+nets that it added or rerouted, none more than 19.6 um beyond its pins'
+box (R50). Sign-off proved every register's clock and edge equal to the
 synthesised netlist (R41, R42), test=idle passed on the final netlist
 (R42), and fanout, slew and capacitance passed (R43 to R45). The port
 window, macro lead and hold read as in section 5 (R46 to R48), and the

@@ -50,7 +50,7 @@ inside the block and must be checked at chip level.
 
 The chip's tree must balance to the block's insertion delay, which the next
 table gives from the ``clk`` and ``reg_clk`` ports to the register clock
-pins (release 1.3, run signoff-21, extracted parasitics, func). Each pin
+pins (release 1.4, run signoff-22, extracted parasitics, func). Each pin
 counts midway between its early and late arrival. The minimum of ``clk`` is
 at the registers behind no clock gate, among them the enable registers of
 the root clock gates, which are clocked ahead of the gates.
@@ -58,17 +58,18 @@ the root clock gates, which are clocked ahead of the gates.
 =======  =====================================  =====================================
 Corner   ``clk`` min / mean / max (ns)          ``reg_clk`` min / mean / max (ns)
 =======  =====================================  =====================================
-slow     0.559 / 2.707 / 3.301                  2.364 / 2.500 / 2.624
-typical  0.368 / 1.715 / 2.130                  1.483 / 1.573 / 1.644
-fast     0.256 / 1.148 / 1.477                  1.011 / 1.071 / 1.107
+slow     0.558 / 2.705 / 3.293                  2.350 / 2.474 / 2.622
+typical  0.367 / 1.713 / 2.111                  1.476 / 1.556 / 1.645
+fast     0.255 / 1.146 / 1.460                  1.003 / 1.056 / 1.100
 =======  =====================================  =====================================
 
-Of the mean at slow, 0.738 ns is the trunk from the ``clk`` port to the
+Of the mean at slow, 0.736 ns is the trunk from the ``clk`` port to the
 root clock gates, 0.372 ns the gates and their head buffers, 0.563 ns
-the branch balance, 0.309 ns the inner gates and their feed buffers, and
-0.725 ns the leaf trees. Release 1.2 (run signoff-13) gave ``clk`` 1.199 /
-4.119 / 4.705 ns and ``reg_clk`` 3.564 / 3.769 / 3.947 ns at slow; a chip
-tree balanced to those figures must be balanced again to these.
+the branch balance, 0.311 ns the inner gates and their feed buffers, and
+0.723 ns the leaf trees. Release 1.3 (run signoff-21) gave ``clk`` 0.559 /
+2.707 / 3.301 ns and ``reg_clk`` 2.364 / 2.500 / 2.624 ns at slow, and
+release 1.2 (run signoff-13) ``clk`` 1.199 / 4.119 / 4.705 ns; a chip tree
+balanced to release 1.2's figures must be balanced again to these.
 
 3. Resets
 =========
@@ -120,10 +121,10 @@ at the typical corner and the drop that the block takes of the budget.
 =================================  ======================  ==========================================
 Item                               Value                   Source
 =================================  ======================  ==========================================
-Workload power                     71.8 mW                 sign-off's power check, run signoff-21
-Static IR drop at that power       0.96% (11.5 mV)         sign-off's IR check, run signoff-21
-Current a tap site at 1.25 times   about 15.0 mA           workload power over five sites
-Idle power                         4.5% of the workload    own power check, run signoff-21
+Workload power                     72.4 mW                 sign-off's power check, run signoff-22
+Static IR drop at that power       0.97% (11.7 mV)         sign-off's IR check, run signoff-22
+Current a tap site at 1.25 times   about 15.1 mA           workload power over five sites
+Idle power                         4.5% of the workload    own power check, run signoff-22
 BIST power                         about 72 mW (estimate)  kit energies, see below
 =================================  ======================  ==========================================
 
@@ -164,7 +165,7 @@ connect to the pads from there.
 
 The fill alone gives the block 36.5% TopMetal2 density against the kit's
 25% minimum (TM2.c), with no trunk counted. This figure comes from the fill
-of runs signoff-13, signoff-19 and signoff-21, which give the same.
+of runs signoff-13, signoff-19, signoff-21 and signoff-22, which give the same.
 
 5. Pins
 =======
@@ -197,12 +198,10 @@ The block is handed over with the views in the next table. ``make handoff``
 builds them from the routed and filled database (``final.odb``) and the GDS
 of the project's flow, and then reads each back with the tool that consumes
 it. The target fails on any error of a build or a read-back. The figures in
-this section come from ``make handoff`` on the database of run signoff-13,
-the run of release 1.2, which built every view and read each back. On the
-database of run signoff-19, the run of release 1.3, ``make handoff`` also
-built every view and read each back, and all nine model comparisons pass
-(largest difference 0.442 ns); the table of differences below was not
-written again for it.
+this section come from ``make handoff`` on the database of run signoff-22,
+the run of release 1.4, which built every view and read each back, and all
+nine model comparisons pass (largest difference 0.433 ns). Figures that
+come from an earlier run name it.
 
 ==============  ===============================  ===========================================  ==========================================
 View            Files                            Source                                       Read back by
@@ -260,7 +259,11 @@ alone, because with several corners loaded the fast view takes the slow
 corner's clock to output and would hide hold failures at the top. The
 session reads the SPEF of its corner and a copy of the block's constraints
 without ``set_driving_cell``, since the driving cell of the clock port would
-otherwise be counted into every arc. OpenSTA's model writer sets the
+otherwise be counted into every arc. It also removes the clocks' source
+latency, which the chip's constraints set again at the top. With it, the
+shift views counted the 0.1 ns lead and trail of ``reg_clk`` twice, and on
+signoff-21's database the shift model at fast read a hold of -0.014 ns at
+``scan_out[4]``, where the block reads +0.133 ns. OpenSTA's model writer sets the
 derates, port delays and port loads of the constraints aside while it
 measures, so the models hold delays without the block's 5% derates, and the
 chip's own derates apply to their arcs.
@@ -301,35 +304,40 @@ its ports wired to the block's pins, the SDC of that mode and corner, and
 the drivers and loads of the specification. The clock ports are left ideal
 at the pins. Each port's worst setup and hold slack is compared with that
 of the flat block, timed on sign-off's parasitics with the committed
-constraints. The check fails when a port is timed on one side only or when
-a slack differs by more than 0.6 ns. The next table gives the difference,
+constraints. The check fails when a port is timed on one side only, when
+a slack differs by more than 0.6 ns, or when the model reads a slack below
+zero where the block does not. The next table gives the difference,
 model minus block, over every timed port apart from the resets.
 
 ==========  ==============================  ========================================
 View        Setup, ns                       Hold, ns
 ==========  ==============================  ========================================
-func slow   +0.19 to +0.51                  +0.21 to +0.34 (``scan_in[3]``)
-func typ    +0.13 to +0.31                  +0.14 to +0.20
-func fast   +0.09 to +0.19                  +0.09 to +0.13
-shift slow  +0.15 to +0.41                  +0.01 to +0.34
-shift typ   +0.06 to +0.25                  -0.06 to +0.20
-shift fast  +0.01 to +0.20                  -0.10 (``scan_out[4]``) to +0.13
+func slow   +0.11 to +0.43                  +0.10 to +0.23 (``scan_in[3]``)
+func typ    +0.08 to +0.26                  +0.07 to +0.14
+func fast   +0.06 to +0.16                  +0.06 to +0.10
+shift slow  +0.11 to +0.43                  +0.10 to +0.23
+shift typ   +0.08 to +0.26                  +0.07 to +0.14
+shift fast  +0.06 to +0.16                  +0.06 to +0.10
 ==========  ==============================  ========================================
 
-The figures are those of signoff-13's database. The mbist views give the
-figures of func. All nine comparisons pass: no port differs by more than
-0.6 ns, the largest being 0.51 ns in setup at ``s_axil_araddr[5]`` (func
-and mbist, slow). The model is optimistic at every port in func and
-mbist; in shift at typical and fast some hold figures are pessimistic, by
-up to 0.10 ns (``scan_out[4]``). With the late
-model alone for min analysis, as in release 1.0, the hold of
-``s_axis_tready`` was 2.08 ns optimistic at slow (signoff-06's database);
-the early model removes that. Two causes of the differences that remain
-are known.
+The figures are those of signoff-22's database, release 1.4. The mbist
+views give the figures of func, and since the models no longer hold the
+source latency of ``reg_clk`` the shift views give them too. All nine
+comparisons pass: no port differs by more than 0.6 ns, the largest being
+0.43 ns in setup at ``s_axil_araddr[3]`` (slow), and no model reads a
+slack below zero. The model is optimistic at every port, so the top must
+keep the block's own hold margin at the ports, not the model's. In shift
+at fast the block reads +0.035 ns at ``s_axil_wdata[4]`` and the model
++0.100 ns. On signoff-13's database, before the source latency was
+removed, the shift views were pessimistic at some ports by up to 0.10 ns
+(``scan_out[4]``). With the late model alone for min analysis, as in
+release 1.0, the hold of ``s_axis_tready`` was 2.08 ns optimistic at slow
+(signoff-06's database), and the early model removes that. Two causes of
+the differences that remain are known.
 
 - Setup and hold constraints are scalars, taken at the ideal input slew of
   the session, so the slew of the specification's ``sg13g2_buf_4`` into a
-  loaded input is not counted (the 0.51 ns on ``s_axil_araddr[3]``).
+  loaded input is not counted (the 0.43 ns on ``s_axil_araddr[3]``).
 - The block's own figures count the derate between the late reference
   register and the early capturing register, which the model's single
   clock tree delay does not carry.

@@ -750,7 +750,8 @@ hops up a stack cross the macros in the same way.
 
 A clock net whose global routes reach more than 100 um beyond the box of
 its pins is listed with a reason by the flow, or the global-route stage
-fails. No trunk net may be listed.
+fails. The closing stage holds the clock nets that it adds or reroutes to
+the same bound. No trunk net may be listed.
 
 10.3 Insertion budget
 ---------------------
@@ -827,11 +828,12 @@ signoff-17 or signoff-19.
 
 Each round legalizes only the new and resized cells and reroutes only the
 nets whose pins changed, on the layers and rules of section 10.2. The next
-round's extraction judges the moves, and its hold repair at the fast corner
-in func mends a hop into a moved register that lost hold. The decap and
-fill cells are taken out before the first edits and laid once after the
-last round, with one more detailed route and extraction. The macro clock
-lead, the port-register window and hold in every mode are judged again on
-the final database by sign-off and the layout check. The detour bound of
-section 10.2 is checked at global route only, so a clock net that this
-stage adds or reroutes has no bound.
+round's extraction judges the moves, and its hold repair, which runs where
+func at the fast corner reads less than +0.03 ns, mends a hop into a moved
+register that lost hold. The decap and fill cells are taken out before the
+first edits and laid once after the last round, with one more detailed
+route and extraction. The macro clock lead, the port-register window and
+hold in every mode are judged again on the final database by sign-off and
+the layout check. A clock net that this stage adds or reroutes is held to
+the detour bound of section 10.2, and the stage fails on one beyond it that
+the flow does not list.
