@@ -79,6 +79,7 @@ gr-01       b3c91a4    global route      -0.220      not read    not read      n
 timing-21   652e2b8    sign-off timing   -0.008      -0.008      0.028         -           -          955,975        44,699
 gr-02       652e2b8    global route      -0.227      not read    not read      not read    not run    not kept       not kept
 signoff-22  7a7fad6    sign-off          0.073       0.000       0.035         0           0          956,510        44,718
+timing-22   d89c772    sign-off timing   0.251       0.000       0.056         -           -          956,510        44,718
 gr-03       7a7fad6    ECO round 0       -0.692      -26.162     -0.129 fast   0           0          not kept       not kept
 ==========  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
@@ -205,10 +206,11 @@ global-route stage's last full route and routed the block in full again,
 in a scratch clone with the change uncommitted, and was stopped during
 the global-route stage; its slack is on the global-route estimate.
 
-timing-21, gr-02, signoff-22 and gr-03 are in record
+timing-21, gr-02, signoff-22, timing-22 and gr-03 are in record
 ``signoff_22_release.rst``. timing-21 timed signoff-21's final database
 with the sign-off configuration of 652e2b8, which reads the kit's views,
-into a folder of its own. gr-02 ran the global-route stage's new driver
+into a folder of its own, and timing-22 signoff-22's final database with
+release 1.3's configuration, which reads the platform's views. gr-02 ran the global-route stage's new driver
 sizing, uncommitted, on signoff-21's global-route database after one more
 full route, and was stopped at global route; its slack is on the
 global-route estimate. signoff-22 ran ``make signoff`` from an empty build

@@ -30,6 +30,9 @@ signoff-22  7a7fad6  ``make signoff`` from an empty build folder in a clean
                      then ``make insertion-delay``, ``make clock-report``, ``make
                      handoff`` and ``signoff run --release`` on its build.
                      Release 1.4.
+timing-22   d89c772  signoff-22's final database with release 1.3's sign-off
+                     configuration (the platform's Liberty), timed by
+                     ``signoff run --only timing`` into a folder of its own.
 gr-03       none     signoff-22's clock-tree databases with the sizing run in up
                      to three passes (section 5), uncommitted then, at 4 threads,
                      through the ECO stage's first extraction.
@@ -71,28 +74,32 @@ flow's timing and sign-off's now agree. Hold fell by 0.02 to 0.03 ns at
 every corner. The layout checks passed on the new views (macros, LVS,
 DRC, IR drop), and the workload power read 72.37 mW against 71.84 mW.
 
-The next table gives setup and hold by mode and corner: signoff-21 on
-the views it was signed off on, signoff-21's database on the kit's views
-(timing-21), and signoff-22 on the kit's views. mbist reads as func at
-every corner but fast hold (+0.066, +0.045 and +0.046 ns).
+The next table gives setup and hold by mode and corner, on both library
+revisions for both databases: signoff-21 on the views it was signed off
+on and on the kit's views (timing-21), and signoff-22 on the platform's
+older views (timing-22, the sign-off configuration of d89c772 on
+signoff-22's final database) and on the kit's views. mbist reads as func
+at every corner but fast hold (+0.066, +0.045, +0.067 and +0.046 ns).
+signoff-22's database reads 0.18 ns more setup on the older views
+(0.16 ns on signoff-17's worst path).
 
-=====================  ===============  ===============  ===============
-Mode, corner, check    signoff-21       timing-21        signoff-22
-                       (0.1.3)          (0.1.4)          (0.1.4)
-=====================  ===============  ===============  ===============
-func, slow, setup      +0.163           -0.008           +0.073
-func, slow, hold       +0.146           +0.114           +0.134
-func, typical, setup   +1.879           +1.792           +1.765
-func, typical, hold    +0.100           +0.068           +0.074
-func, fast, setup      +2.689           +2.656           +2.656
-func, fast, hold       +0.056           +0.034           +0.046
-shift, slow, setup     +18.040          +18.003          +18.006
-shift, slow, hold      +0.146           +0.115           +0.134
-shift, typical, setup  +18.670          +18.642          +18.641
-shift, typical, hold   +0.100           +0.068           +0.074
-shift, fast, setup     +19.010          +18.985          +18.990
-shift, fast, hold      +0.050           +0.028           +0.035
-=====================  ===============  ===============  ===============
+=====================  ==========  =========  =========  ==========
+Mode, corner, check    signoff-21  timing-21  timing-22  signoff-22
+                       (0.1.3)     (0.1.4)    (0.1.3)    (0.1.4)
+=====================  ==========  =========  =========  ==========
+func, slow, setup      +0.163      -0.008     +0.251     +0.073
+func, slow, hold       +0.146      +0.114     +0.176     +0.134
+func, typical, setup   +1.879      +1.792     +1.851     +1.765
+func, typical, hold    +0.100      +0.068     +0.101     +0.074
+func, fast, setup      +2.689      +2.656     +2.688     +2.656
+func, fast, hold       +0.056      +0.034     +0.068     +0.046
+shift, slow, setup     +18.040     +18.003    +18.044    +18.006
+shift, slow, hold      +0.146      +0.115     +0.176     +0.134
+shift, typical, setup  +18.670     +18.642    +18.669    +18.641
+shift, typical, hold   +0.100      +0.068     +0.101     +0.074
+shift, fast, setup     +19.010     +18.985    +19.015    +18.990
+shift, fast, hold      +0.050      +0.028     +0.056     +0.035
+=====================  ==========  =========  =========  ==========
 
 4. Worst paths by class
 =======================

@@ -65,6 +65,10 @@ beside release 1.3's database timed on the new views (run timing-21).
 | Macro clock lead (ns) | 0.680 to 0.778 | not run | 0.706 to 0.794 |
 | Port registers beyond 300 ps | 0 (-0.236) | not run | 0 (-0.236) |
 
+Timed on the platform's older views with release 1.3's configuration
+(run timing-22), release 1.4's database reads setup +0.251 ns and hold
++0.056 ns.
+
 The release bars are met: sign-off on the kit's revision 0.1.4 views at
 every corner, setup and hold not negative in every mode at every corner,
 and every own check of release 1.3 passing. The aims stand as follows.
