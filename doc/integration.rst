@@ -89,9 +89,9 @@ Reset          Minimum length          In ns      Domain
 
 A reset of one domain alone is allowed, and its effect is given in the
 interface datasheet (section 3.2). After ``rst_n`` the block keeps
-``s_axis_tready`` low for a 256-cycle sweep. In ``test_mode`` each reset port
-drives the block's flops directly, so the tester must hold both resets high
-during shift.
+``s_axis_tready`` low until its initialization sweep ends. In ``test_mode``
+each reset port drives the block's flops directly, so the tester must hold
+both resets high during shift.
 
 4. Supply
 =========
@@ -442,16 +442,17 @@ Register     Offset  Use
 BIST_CTRL    0x020   bit 0 START, bit 1 INJECT, bits 7:4 INJECT_MACRO
 BIST_DONE    0x024   one bit a macro, set at the end of a run
 BIST_FAIL    0x028   one bit a macro, set for a macro whose compare failed
-STATUS       0x00C   bit 1 BIST_BUSY
+STATUS       0x00C   bit 0 CORE_READY, bit 1 BIST_BUSY
 IRQ_STATUS   0x010   bit 0 BIST_DONE, write 1 to clear
 ===========  ======  ==========================================================
 
 A run is started by writing START. Admission stops after the segment in
 progress, the pipeline drains, and the run takes all 15 macros at once.
-When IRQ_STATUS.BIST_DONE is set, BIST_DONE must read 0x7FFF and BIST_FAIL
-0. The initialization sweep then runs, and every stream and task is invalid
-afterwards. INJECT with INJECT_MACRO makes that macro alone fail, which
-checks the path to BIST_FAIL. The bench case ``test=mbist`` runs this
+BIST_DONE and BIST_FAIL answer SLVERR during the 256-cycle sweep that starts
+with IRQ_STATUS.BIST_DONE. Read them once STATUS.CORE_READY is 1: BIST_DONE
+must then read 0x7FFF and BIST_FAIL 0, and every stream and task is invalid.
+INJECT with INJECT_MACRO makes that macro alone fail, which checks the path
+to BIST_FAIL. The bench case ``test=mbist`` runs this
 procedure with no fault and with a fault on each macro in turn, on the RTL
 and on the final netlist (run signoff-13, passes).
 

@@ -110,8 +110,9 @@ A reset of the core domain alone:
 - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the cycle in which the
   synchronized reset takes effect until the initialization sweep ends.
   Descriptors still in the FIFO are lost.
-- After release, a sweep of 256 cycles clears the valid bits of the tag and
-  task stores. ``s_axis_tready`` stays low until the sweep ends.
+- After release, the initialization sweep clears the valid bits of the tag
+  and task stores. It lasts 257 cycles and writes in the last 256 of them.
+  ``s_axis_tready`` stays low until the sweep ends.
 - Accesses to core registers (section 7.1) answer SLVERR while the core is in
   reset or in its sweep. Register-domain registers answer OKAY.
 - The core copy of the configuration is reloaded from the configuration
@@ -168,9 +169,9 @@ The two directions of one TCP connection on one tap form a stream pair. Let
 endpoint X be the pair (address, port) of the source and Y that of the
 destination, compared as 48-bit numbers with the address in the upper bits.
 The canonical order puts the smaller endpoint first as A and the other as B;
-when X is less than Y, A is X and the orientation bit ``o`` is 1, otherwise A
-is Y and ``o`` is 0. When X equals Y, ``o`` is the complement of the
-direction bit ``d``, so both directions match one entry.
+when X is less than Y, A is X and the orientation bit ``o`` is 1, and when X
+is greater than Y, A is Y and ``o`` is 0. When X equals Y, ``o`` is the
+complement of the direction bit ``d``, so both directions match one entry.
 
 The pair index ``k`` is bits 6:0 of CRC-8 (polynomial 0x07, initial value 0,
 no reflection, no final XOR) over 13 bytes, most significant bit first: the
@@ -202,9 +203,9 @@ valid. A link therefore ends exactly when either direction is evicted.
 
 ``s_axis_tready`` is high in a cycle unless one of the following holds:
 
-- the core is in reset or in its sweep, or BIST is running (section 6);
+- the core is in reset or in its sweep, or BIST is running (section 7.3);
 - CTRL.ENABLE is 0 in the core copy of the configuration;
-- the core is waking up (section 3.3);
+- the core is asleep or waking up (section 3.3);
 - fewer than 8 of the 12 descriptor FIFO entries are free. This holds back
   every beat, including beats inside a segment;
 - the next beat is the first beat of a segment, and fewer than
@@ -222,7 +223,9 @@ With 3 entries, one-beat segments are accepted every 3 cycles.
 --------------------------
 
 The configuration in force for a segment is the core copy in the cycle in
-which its first beat is accepted. Software changes CTRL between segments only.
+which its first beat is accepted. The core copy follows CTRL one ``clk`` cycle
+after the register clock edge at which a write takes effect. Software changes
+CTRL between segments only.
 
 5. PDU parsing
 ==============
@@ -273,7 +276,10 @@ Multi-byte BHS fields are big-endian. The header digest is the CRC32C of the
 BHS and AHS, and the data digest the CRC32C of the data segment and padding
 (the iSCSI CRC: reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF,
 final XOR 0xFFFFFFFF). A digest is sent least significant byte first. A
-mismatch sets HDIG or DDIG.
+mismatch sets HDIG or DDIG. When CTRL changes between segments of one PDU, a
+digest is present when its enable is 1 in the configuration of the segment
+that holds the last byte of the region before it (the header, or the data and
+padding).
 
 5.3 Header fields
 -----------------
@@ -336,9 +342,8 @@ BHS byte     PDU                              Action
 ===========  ===============================  ==================================================
 27           target PDU that advances         next_stat_sn of S = StatSN + 1
              StatSN (see below)
-27           R2T (0x31), Asynchronous         next_stat_sn of S = StatSN
-             Message (0x32), or NOP-In
-             (0x20) with ITT 0xFFFFFFFF
+27           R2T (0x31), or NOP-In (0x20)     next_stat_sn of S = StatSN
+             with ITT 0xFFFFFFFF
 27           SCSI Command (0x01) with I 0     window check of CmdSN against P's word
 31           any target PDU                   exp_cmd_sn of S = bytes 28 to 31
 31           SCSI Command (0x01)              ExpStatSN check against P's word
@@ -347,18 +352,19 @@ BHS byte     PDU                              Action
              next_stat_sn at byte 27
 ===========  ===============================  ==================================================
 
-The target PDUs that advance StatSN are 0x21 to 0x24, 0x26 and 0x3F, NOP-In
-(0x20) with an ITT other than 0xFFFFFFFF, and Data-In (0x25) with S set. A
-Data-In without S carries no StatSN and leaves next_stat_sn and learned as
-they are. A sequence gap on stream S (section 5.1) clears learned of S,
-because the lost bytes may have carried window updates.
+The target PDUs that advance StatSN are 0x21 to 0x24, 0x26, 0x32 and 0x3F,
+NOP-In (0x20) with an ITT other than 0xFFFFFFFF, and Data-In (0x25) with S
+set. A Data-In without S carries no StatSN and leaves next_stat_sn and
+learned as they are. A sequence gap on stream S (section 5.1) clears learned
+of S, because the lost bytes may have carried window updates.
 
 The checks are made when S is linked and P's word has learned set. The window
 check sets SEQ if ``(CmdSN - exp_cmd_sn) mod 2^32`` exceeds
-``(max_cmd_sn - exp_cmd_sn) mod 2^32``. The ExpStatSN check sets SEQ if
-``(ExpStatSN - next_stat_sn) mod 2^31`` lies between 1 and 2^30 - 1. An SCSI
-Command whose ExpStatSN check is not made for lack of a link or of learned
-counts once in UNCHECKED_CMDS.
+``(max_cmd_sn - exp_cmd_sn) mod 2^32``, or if ``(max_cmd_sn + 1) mod 2^32``
+equals exp_cmd_sn, which closes the window to every CmdSN. The ExpStatSN
+check sets SEQ if ``(ExpStatSN - next_stat_sn) mod 2^31`` lies between 1 and
+2^30 - 1. An SCSI Command whose ExpStatSN check is not made for lack of a link
+or of learned counts once in UNCHECKED_CMDS.
 
 5.5 Task slots
 --------------
@@ -466,7 +472,9 @@ Bit    Name      Set when
 The FIFO holds 12 descriptors. Admission stops while fewer than 8 are free,
 because up to 7 PDU ends can still be in the pipeline. The FIFO therefore
 never overflows and no descriptor is lost or reordered, whatever
-``m_axis_tready`` does.
+``m_axis_tready`` does. With no descriptor waiting, a PDU's descriptor is
+valid on ``m_axis`` from the 11th cycle after the cycle in which the beat that
+ends the PDU is accepted.
 
 7. Registers
 ============
@@ -475,9 +483,11 @@ never overflows and no descriptor is lost or reordered, whatever
 ----------------
 
 The registers are listed in the next table. Addresses are byte addresses;
-accesses are 32 bits wide and ``s_axil_wstrb`` is ignored. An address that
-is not listed answers SLVERR and reads 0. Core registers answer SLVERR while
-the core is in reset or in its sweep, and writes to them then have no effect.
+accesses are 32 bits wide and ``s_axil_wstrb`` is ignored. Address bits 1:0
+are ignored. An address that is not listed answers SLVERR and reads 0. A
+write to a read-only register answers OKAY and changes nothing. Bits that the
+table does not list read 0 and ignore writes. Core registers answer SLVERR
+while STATUS.CORE_READY is 0, and writes to them then have no effect.
 
 ========  ===========  ====  =====  ===========  ==================================================
 Address   Name         Type  Core   Reset        Fields
@@ -487,10 +497,13 @@ Address   Name         Type  Core   Reset        Fields
                                                  23:16 task slots - 1 (255)
 0x008     CTRL         RW    no     0x00000D01   0 ENABLE, 1 HDIG_EN, 2 DDIG_EN, 3 MARKER_EN,
                                                  12:8 MARKER_SHIFT
-0x00C     STATUS       RO    no     0            0 CORE_READY, 1 BIST_BUSY, 2 ASLEEP, 3 FIFO_STOP
+0x00C     STATUS       RO    no     0            0 CORE_READY (1 when the core is out of reset
+                                                 and its sweep, also during BIST), 1 BIST_BUSY,
+                                                 2 ASLEEP, 3 FIFO_STOP
 0x010     IRQ_STATUS   W1C   no     0            0 BIST_DONE, 1 ERROR, 2 EVICT
 0x014     IRQ_ENABLE   RW    no     0            same bits as IRQ_STATUS
-0x018     STAT_CLEAR   WO    yes                 0 CLEAR: writing 1 clears every counter
+0x018     STAT_CLEAR   WO    yes                 0 CLEAR: writing 1 clears every counter;
+                                                 reads 0
 0x020     BIST_CTRL    RW    yes    0            0 START (reads 0), 1 INJECT, 7:4 INJECT_MACRO
 0x024     BIST_DONE    RO    yes    0            14:0 one bit a macro, in the order of 7.3
 0x028     BIST_FAIL    RO    yes    0            14:0 one bit a macro
@@ -499,8 +512,9 @@ Address   Name         Type  Core   Reset        Fields
 
 MARKER_SHIFT values below 6 act as 6 and values above 20 as 20. ``irq`` is
 high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. ERROR is set by
-each descriptor with a flag, EVICT by each eviction, BIST_DONE at the end of a
-BIST run. A status bit that is set in the same cycle as its clear stays set.
+each descriptor with a flag and EVICT by each eviction. An IRQ_STATUS bit is
+set within 16 core cycles of the beat that causes it; BIST_DONE at the end of
+a BIST run. A status bit that is set in the same cycle as its clear stays set.
 
 7.2 Statistics counters
 -----------------------
@@ -520,7 +534,8 @@ n    Name                Counts
 4    NEW_STREAMS         segments looked up as new or new direction
 5    EVICTIONS           segments looked up as evict
 6    SEQ_GAPS            segments with a sequence gap
-7    HUNT_SEGMENTS       segments that start while their stream hunts
+7    HUNT_SEGMENTS       segments that start while their stream hunts, not
+                         the segment whose gap starts the hunt
 8    RESYNCS             hunts ended by a marker
 9    MARKER_MISMATCH     markers seen in the hunt state with unequal copies
 10   MARKERS             markers whose last byte was removed
@@ -537,7 +552,8 @@ n    Name                Counts
                          vendor-specific opcodes too, 1.5 and 1.6 only the
                          undefined ones.
 21   STALL_CYCLES        cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low
-22   FIFO_STOP_CYCLES    cycles in which the FIFO stop holds admission
+22   FIFO_STOP_CYCLES    cycles in which the FIFO stop is set, whether or
+                         not a beat waits
 23   ERROR_PDUS          descriptors with any flag
 ===  ==================  ====================================================
 
@@ -548,13 +564,19 @@ Writing BIST_CTRL with START set begins a run. Admission stops after the
 segment in progress, if any, has been accepted whole, and the run waits until
 no segment is in the pipeline. Descriptors already in the FIFO
 still leave. Every memory enable is then held low for one cycle on each side
-of the change of the macros' BIST enables. March C- runs on all 15 macros at
-once at the core clock, through port B for writes and port A for reads on the
-two-port macros. Each macro's collar compares its read data and records a
-failure. When the run ends, BIST_DONE has a bit set for each macro,
-BIST_FAIL a bit for each failed macro, IRQ_STATUS.BIST_DONE is set, and the
-initialization sweep runs before ``s_axis_tready`` can rise again. Every
-stream and task is then invalid. Counters keep their values.
+of the change of the macros' BIST enables. This also holds when a core reset
+ends a run: the reset stops the march access at once, the BIST enables fall
+on the next ``clk`` edge, and no macro is accessed while the core is in reset
+or on the first edge after the reset ends.
+
+March C- runs on all 15 macros at once at the core clock, through port B for
+writes and port A for reads on the two-port macros. Each macro's collar
+compares its read data and records a failure. BIST_DONE and BIST_FAIL read 0
+while a run is in progress. When the run ends, BIST_DONE has a bit set for
+each macro, BIST_FAIL a bit for each failed macro, and IRQ_STATUS.BIST_DONE
+is set. BIST_DONE and BIST_FAIL answer SLVERR during the 256-cycle sweep that
+starts with IRQ_STATUS.BIST_DONE. Read them once STATUS.CORE_READY is 1.
+After the sweep every stream and task is invalid. Counters keep their values.
 
 With INJECT set, the collar of macro INJECT_MACRO inverts bit 0 of its
 expected data on every read, so that macro alone fails. A START written while

@@ -71,7 +71,11 @@ cx_r2t_SRC          := stream_protocol
 cx_r2t_SET          := LOSSES=false FAULTS=false OTHER_CONN=false IMMEDIATE=0 R2T_RESTART=false
 cx_r2t_EXPECT       := slot follows the task's DataSN and offset
 
-COUNTEREXAMPLES := cx_tag_write cx_partner cx_status cx_gap cx_r2t
+cx_closed_SRC       := stream_protocol
+cx_closed_SET       := LOSSES=false FAULTS=true CONCURRENT=false OTHER_CONN=false MAX_R2T=0 CLOSED_WINDOW=false
+cx_closed_EXPECT    := CmdSN outside the window missed
+
+COUNTEREXAMPLES := cx_tag_write cx_partner cx_status cx_gap cx_r2t cx_closed
 
 # =============================================================
 # Targets

@@ -32,6 +32,10 @@ const
   -- offset 0 for the whole task, and an R2T takes no task action
   R2T_RESTART : true;
 
+  -- Set false for the earlier rule: the window check reads a closed window,
+  -- MaxCmdSN one behind ExpCmdSN, as the widest one
+  CLOSED_WINDOW : true;
+
   -- NOP-Out pings answered by a NOP-In that advances StatSN
   PINGS      : true;
 
@@ -144,6 +148,7 @@ var
   -- ghost
   fresh       : array [index_t] of boolean;   -- word written by the current incarnation
   affected    : array [tag_t] of boolean;
+  ignored     : boolean;                      -- slot opened by a command the target ignored
   faults      : 0..1;
   losses      : 0..1;
 
@@ -297,7 +302,8 @@ begin
       seq_bad := false;
       if window_checked then
         assert w.owner = CONN_P & fresh[TGT] "command checked against a stale partner word";
-        if sub(p.cmd_sn, w.exp_cmd_sn) > sub(w.max_cmd_sn, w.exp_cmd_sn) then
+        if sub(p.cmd_sn, w.exp_cmd_sn) > sub(w.max_cmd_sn, w.exp_cmd_sn) |
+           (CLOSED_WINDOW & add(w.max_cmd_sn, 1) = w.exp_cmd_sn) then
           seq_bad := true;
         endif;
       endif;
@@ -323,10 +329,12 @@ begin
   endif;
   switch p.opcode
   case SCSI_CMD:
-    if slot.valid then
+    -- TASK on the slot of an ignored command is expected
+    if slot.valid & !ignored then
       flag(p.tag, NO_FAULT);
       affected[slot.key] := true;
     endif;
+    ignored := false;
     slot.valid := true;
     slot.key := p.tag;
     slot.data_sn := 0;
@@ -442,8 +450,8 @@ begin
   p.fault := NO_FAULT;
 end;
 
--- A PDU passes the tap, then waits in its channel for the far end
-procedure send(i : index_t; p : pdu_t; lost : boolean; marker : boolean);
+-- PDU as the block sees it
+procedure tap(i : index_t; p : pdu_t; lost : boolean; marker : boolean);
 var
   seen : pdu_t;
 begin
@@ -470,22 +478,29 @@ begin
     affected[other(p.tag)] := true;
   endif;
   block_segment(i, seen, lost, marker);
+end;
 
-  seen := p;
-  undefine seen.fault;
-  undefine seen.data_sn;
-  undefine seen.offset;
-  undefine seen.length;
-  undefine seen.final;
-  undefine seen.kind;
+-- A PDU passes the tap, then waits in its channel for the far end
+procedure send(i : index_t; p : pdu_t; lost : boolean; marker : boolean);
+var
+  queued : pdu_t;
+begin
+  tap(i, p, lost, marker);
+  queued := p;
+  undefine queued.fault;
+  undefine queued.data_sn;
+  undefine queued.offset;
+  undefine queued.length;
+  undefine queued.final;
+  undefine queued.kind;
   if i = INI then
     assert !to_target.full "initiator channel overrun";
     to_target.full := true;
-    to_target.pdu := seen;
+    to_target.pdu := queued;
   else
     assert !to_init.full "target channel overrun";
     to_init.full := true;
-    to_init.pdu := seen;
+    to_init.pdu := queued;
   endif;
   normalize();
 end;
@@ -542,6 +557,32 @@ ruleset t : tag_t; k : kind_t; unsolicited : boolean; f : fault_t; lost : boolea
     task[t].r2ts := 0;
     task[t].received := false;
     send(INI, p, lost, marker);
+  end;
+end;
+
+-- An initiator at fault sends a command while the window it has seen is
+-- closed. The target ignores a command beyond MaxCmdSN, so this one opens no
+-- task and ends at the tap. Its slot stays valid, and the next command is
+-- flagged TASK without disturbing its task.
+ruleset t : tag_t do
+  rule "initiator sends a command in a closed window"
+    FAULTS & faults = 0 & add(view_max, 1) = view_exp & tgt_credit = 0 &
+    task[TAG_A].phase = IDLE & task[TAG_B].phase = IDLE & !to_target.full &
+    !parser[INI].hunt & !parser[INI].gap
+  ==>
+  var
+    p : pdu_t;
+  begin
+    blank(p, SCSI_CMD);
+    p.tagged := true;
+    p.tag := t;
+    p.cmd_sn := cmd_sn;
+    p.exp_sn := exp_stat_sn;
+    p.length := 0;
+    p.fault := BAD_CMDSN;
+    tap(INI, p, false, false);
+    ignored := true;
+    normalize();
   end;
 end;
 
@@ -820,6 +861,7 @@ begin
   endfor;
   undefine slot;
   slot.valid := false;
+  ignored := false;
   faults := 0;
   losses := 0;
 end;
@@ -830,7 +872,7 @@ end;
 
 invariant "every task opened is closed or flagged"
   forall t : tag_t do
-    (task[t].phase = IDLE & !to_init.full & !to_target.full & !affected[t])
+    (task[t].phase = IDLE & !to_init.full & !to_target.full & !affected[t] & !ignored)
       -> !(slot.valid & slot.key = t)
   end;
 

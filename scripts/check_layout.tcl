@@ -89,66 +89,85 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------
 # Spare groups
 # ---------------------------------------------------------------
-# Spare cells within 20 um of a group's outline join that group. Every
-# other standard cell must lie within 200 um (straight line, centre to
-# outline) of a group, and spares must be about 1% of the cells, taken
-# here as 0.5 to 2%.
-set group_reach   20.0
+# A spare cell is named spare_GROUP_ROLE. A group counts while all its
+# gates, its mux and its flops are free, and an instance's distance to
+# it is the straight line from the instance's centre to the outline of
+# the farthest of those six cells, since an ECO may need any of them.
+# Every other standard cell must lie within 200 um of a group, and
+# spares must be about 1% of the cells, taken here as 0.5 to 2%.
 set spare_reach   200.0
 set spare_share   {0.5 2.0}
-set groups {}
+set spare_roles   {nand nor inverter mux flop_0 flop_1}
+
+set members {}
 foreach inst $spares {
-  set box   [$inst getBBox]
-  set found -1
-  set index 0
-  foreach group $groups {
-    lassign $group x1 y1 x2 y2 count
-    set reach [expr {round($group_reach * $dbu)}]
-    if {[$box xMax] >= $x1 - $reach && [$box xMin] <= $x2 + $reach &&
-        [$box yMax] >= $y1 - $reach && [$box yMin] <= $y2 + $reach} {
-      set found $index
-      break
-    }
-    incr index
+  if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group role] && $role in $spare_roles} {
+    dict lappend members $group [$inst getBBox]
   }
-  if {$found < 0} {
-    lappend groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1]
-  } else {
-    lassign [lindex $groups $found] x1 y1 x2 y2 count
-    lset groups $found [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-                             [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}] [incr count]]
+}
+set named {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    dict set named $group 1
+  }
+}
+set groups {}
+dict for {group boxes} $members {
+  if {[llength $boxes] == [llength $spare_roles]} {
+    lappend groups [lmap box $boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
   }
 }
 
 set all_cells [expr {[llength $logic_cells] + [llength $spares]}]
 set share [expr {$all_cells ? 100.0 * [llength $spares] / $all_cells : 0.0}]
-puts [format "spare groups %d, spare cells %d of %d (%.2f%%, %.1f to %.1f%% wanted)" \
-  [llength $groups] [llength $spares] $all_cells $share {*}$spare_share]
-if {[llength $groups]} {
-  set sizes [lmap group $groups {lindex $group 4}]
-  puts [format "cells in a group %d to %d" [tcl::mathfunc::min {*}$sizes] [tcl::mathfunc::max {*}$sizes]]
-}
+puts [format "spare groups %d named, %d whole, spare cells %d of %d (%.2f%%, %.1f to %.1f%% wanted)" \
+  [dict size $named] [llength $groups] [llength $spares] $all_cells $share {*}$spare_share]
 
 if {![llength $spares]} {
   fault spare_groups "no instance named spare_* in the database"
+} elseif {![llength $groups]} {
+  fault spare_groups "no spare group with all of [join $spare_roles {, }] free"
 } else {
   if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
     fault spare_share [format "spare cells are %.2f%% of %d cells, %.1f to %.1f%% wanted" \
       $share $all_cells {*}$spare_share]
   }
-  set farthest 0.0
-  set far_cell ""
-  set beyond   0
+
+  # Group outlines bound the distance from below, so most groups are
+  # passed over without a look at their cells
+  set outlines {}
+  foreach boxes $groups {
+    lappend outlines [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+                           [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+                           [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+                           [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
+  }
+  set farthest   0.0
+  set far_cell   ""
+  set beyond     0
+  set spread_max 0.0
+  foreach outline $outlines {
+    lassign $outline x1 y1 x2 y2
+    set spread_max [expr {max($spread_max, hypot($x2 - $x1, $y2 - $y1))}]
+  }
   foreach inst $logic_cells {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set nearest 1e30
-    foreach group $groups {
-      lassign $group x1 y1 x2 y2
+    foreach boxes $groups outline $outlines {
+      lassign $outline x1 y1 x2 y2
       set dx [expr {max(0.0, max($x1 - $x, $x - $x2))}]
       set dy [expr {max(0.0, max($y1 - $y, $y - $y2))}]
-      set nearest [expr {min($nearest, hypot($dx, $dy))}]
+      if {hypot($dx, $dy) >= $nearest} continue
+      set to_group 0.0
+      foreach member $boxes {
+        lassign $member x1 y1 x2 y2
+        set dx [expr {max(0.0, max($x1 - $x, $x - $x2))}]
+        set dy [expr {max(0.0, max($y1 - $y, $y - $y2))}]
+        set to_group [expr {max($to_group, hypot($dx, $dy))}]
+      }
+      set nearest [expr {min($nearest, $to_group)}]
     }
     set nearest [microns $nearest]
     if {$nearest > $spare_reach} {
@@ -159,10 +178,11 @@ if {![llength $spares]} {
       set far_cell [$inst getName]
     }
   }
-  puts [format "farthest cell from a spare group %.1f um (%s), %d cells beyond %.0f um" \
+  puts [format "widest group %.1f um corner to corner" [microns $spread_max]]
+  puts [format "farthest cell from a whole spare group %.1f um (%s), %d cells beyond %.0f um" \
     $farthest $far_cell $beyond $spare_reach]
   if {$beyond} {
-    fault spare_distance [format "%d cells lie beyond %.0f um of a spare group, farthest %.1f um (%s)" \
+    fault spare_distance [format "%d cells lie beyond %.0f um of a whole spare group, farthest %.1f um (%s)" \
       $beyond $spare_reach $farthest $far_cell]
   }
 }

@@ -29,3 +29,13 @@ plusargs = ["+test=mbist +probes",
             "+test=power_up +probes +verilator+rand+reset+2 +verilator+seed+11",
             "+test=power_up +probes +verilator+rand+reset+2 +verilator+seed+12",
             "+test=power_up +probes +verilator+rand+reset+2 +verilator+seed+13"]
+
+# ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+# The IR drop limit is set at the full-load power: the one-beat phase
+# of the workload run, over all 256 streams with both digests, whose
+# bounds the run prints.
+[power]
+from_ns = "full_load_from_ns"
+to_ns   = "full_load_to_ns"
