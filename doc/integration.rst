@@ -112,19 +112,21 @@ south_1    south     795.24              835.75              0.00
 south_2    south     1,605.48            1,645.99            0.00
 =========  ========  ==================  ==================  ============
 
-The block's own static drop is held to 1.6% of the supply per rail at the
-workload's power, measured from these pads, which is 2% at 1.25 times that
-power. The drop in the chip's trunks up to the pads adds to it, so the
-chip's budget must allow for both. The next table gives the power figures
-at the typical corner and the drop that the block takes of the budget.
+The block's own static drop is held to 1.6% of the supply per rail at its
+full-load power, measured from these pads, which is 2% at 1.25 times that
+power. Full load is the one-beat phase of the workload run: minimum-size
+segments over all 256 streams with both digests on. The drop in the chip's
+trunks up to the pads adds to it, so the chip's budget must allow for both.
+The next table gives the power figures at the typical corner and the drop
+that the block takes of the budget.
 
 =================================  ======================  ==========================================
 Item                               Value                   Source
 =================================  ======================  ==========================================
-Workload power                     72.4 mW                 sign-off's power check, run signoff-22
-Static IR drop at that power       0.97% (11.7 mV)         sign-off's IR check, run signoff-22
-Current a tap site at 1.25 times   about 15.1 mA           workload power over five sites
-Idle power                         4.5% of the workload    own power check, run signoff-22
+Full-load power                    78.4 mW                 sign-off's power check, run signoff-34
+Static IR drop at that power       1.04% (12.4 mV)         sign-off's IR check, run signoff-34
+Current a tap site at 1.25 times   about 16.3 mA           full-load power over five sites at 1.2 V
+Idle power                         4.6% of full load       own power check, run signoff-34
 BIST power                         about 72 mW (estimate)  kit energies, see below
 =================================  ======================  ==========================================
 
@@ -133,7 +135,7 @@ accesses of each word, half of them writes, one a cycle on every macro at
 137.5 MHz. At the kit's typical energies the macros then draw about 69 mW,
 1.3 times their draw under the workload (design plan, section 7.1), and the
 collars and the controller add a few mW. This lies below 1.25 times the
-workload's power, on which the grid's drop limit is set.
+full-load power, on which the grid's drop limit is set.
 
 4.1 TopMetal2 lanes
 -------------------
@@ -384,12 +386,13 @@ cells. Every spare input is tied, the flops' RESET_B high and every other
 input low. The map gives one line for each cell with its group, the box
 around the group, its master, its place and the tie of each input, so that a
 metal-only change can be scripted from it. Groups are found by their names
-(``spare_NN_ROLE``), not by their places. Its header states the 200 um reach
-and the reach measured on the database. For signoff-13 the map holds 54
-groups and 486 cells with 972 tied inputs, and no cell lies beyond 200 um of a group, the
-farthest 198.5 um away. The layout check counts 97
-clusters of spare cells within 20 um of each other, so some groups' cells
-stand more than 20 um apart.
+(``spare_NN_ROLE``), not by their places. Each group stands in two rows of
+about 27 um, and every standard cell lies within 200 um of the farthest
+gate, mux or flop of a whole group. Release 1.7 (run signoff-34) has 79
+groups of 711 cells, and its farthest cell lies 176.1 um from a whole group
+by that measure (the layout check). The map's header gives each cell's
+distance to the nearest group's box instead, which is shorter and is not
+judged.
 
 Each line also gives the cell's state, free or used. A gate or flop is used
 once an input leaves its tie cell or its output drives a load, as after an
@@ -536,8 +539,8 @@ its segment set it (design plan, section 4.1). The figures of sections 2 to
 9 name the runs of releases 1.4 and 1.5 that made them; release 1.6's are
 these:
 
-- workload power 66.44 mW against 72.38 mW, which lowers the current a tap
-  site at 1.25 times that power to about 13.8 mA;
+- workload power 66.44 mW against 72.38 mW, the average of the whole
+  workload run;
 - mean ``clk`` insertion delay at slow 2.707 ns (release 1.5: 2.705 ns),
   1.712 ns at typical and 1.144 ns at fast, and mean ``reg_clk`` 2.435,
   1.535 and 1.044 ns (``make insertion-delay`` on signoff-33);
@@ -550,6 +553,41 @@ these:
 
 The scan chains keep their ports, hold 1,025 flops each and one 1,026 (the
 eight new registers of the sequence writes), and their order follows the
-clock leaves. The spare groups are new, since the base layers are: 83
-groups with 486 cells, every instance within 196.9 um of one
-(``build/handoff/magpie_pdr_spares.txt`` gives the map).
+clock leaves. The spare groups are new, since the base layers are: 54
+groups with 486 cells. Measured to the farthest gate, mux or flop of a
+whole group, 17 buffers at the south edge lie beyond 200 um (230.3 um at
+most, on a rebuild of its flow to detailed routing). At full load release
+1.6 draws 77.1 mW at typical (own power check, run signoff-33), about
+16.1 mA a tap site at 1.25 times that power.
+
+12. Release 1.7
+===============
+
+Release 1.7 (commit 48f4871, run signoff-34) is a full rebuild of release
+1.6 with four function faults mended, and it is the release to integrate.
+It keeps the outline, the pins and their places, the supply pads and the
+macro placement, from the same floorplan, pin and constraint scripts, so a
+top built for release 1.6 is expected to take it in place once the top's
+timing is run again on its views. Its abstract was not compared with
+release 1.6's, whose hand-off was not rebuilt. Its function differs from release 1.6's
+in four rules of the interface datasheet: a connection to itself keeps one
+tag entry (section 4.2), an Asynchronous Message advances StatSN and a
+closed command window flags every command (section 5.4), and a core reset
+during a BIST run keeps the guard cycles at the macros (section 7.3). No
+register or port changes. Its figures are these:
+
+- full-load power 78.4 mW and static drop 1.04% (section 4);
+- mean ``clk`` insertion delay 2.757 ns at slow, 1.745 ns at typical and
+  1.167 ns at fast, and mean ``reg_clk`` 2.480, 1.554 and 1.050 ns
+  (sign-off's clock arrival figures);
+- port skew 0.436 ns for ``clk`` at slow, with no port register beyond
+  300 ps of the clock mean;
+- setup +0.002 ns and hold +0.037 ns inside the block, against +0.014 and
+  +0.050 ns in release 1.6, so the block leaves less margin at its ports'
+  registers than before;
+- the model comparisons of ``make handoff``, all passed, the largest
+  difference 0.491 ns at ``s_axil_araddr[3]`` (shift, slow, setup).
+
+The scan chains keep their ports and hold 1,025 flops each, 8,200 in all,
+in an order that follows the clock leaves. The spare groups are new: 79
+groups of 711 cells (section 6.4, ``build/handoff/magpie_pdr_spares.txt``).

@@ -109,6 +109,11 @@ signoff-30      8ec7eec    ECO, round 3      -0.327      -3.566      -0.019 fast
 signoff-31      46d6439    sign-off          -0.005      -0.005      0.050         0           0          918,959        43,447
 signoff-32      da9919e    sign-off          0.014       0.000       0.050         0           0          919,208        43,450
 signoff-33      d99d976    sign-off          0.014       0.000       0.050         0           0          919,208        43,450
+rebuild-16      1a1573b    closing stage     -0.031      -0.031      0.048 fast    0           0 router   not kept       not kept
+s3              none       synthesis         -           -           -             -           -          -              28,580
+t1              none       global route      -0.295      -2.988      -0.047 fast   0           not run    not kept       not kept
+e3              none       spares            -           -           -             -           -          -              -
+signoff-34      48f4871    sign-off          0.002       0.000       0.037         0           0          923,228        43,490
 ==============  =========  ================  ==========  ==========  ============  ==========  =========  =============  ==========
 
 place-01 and place-02 ran on working copies of the RTL taken between
@@ -308,3 +313,9 @@ an empty build folder (its stages ran at e7fd1b4, and ``make signoff`` at
 722d2eb found them up to date), built the ECO on its final database and
 signed off both configurations side by side. Its row for release 1.4 equals
 signoff-22's, and its ECO row is release 1.5.
+rebuild-16 rebuilt release 1.6's flow to measure the spare reach of its
+layout by groups; it was stopped in the closing stage once its routed
+database had been read, and its WNS is that of its ECO stage's last round.
+s3, t1 and e3 are trials of the mended RTL and of the new spares stage.
+signoff-34 is release 1.7's run; the four are in record
+``signoff_34_release.rst``.

@@ -1,21 +1,23 @@
 name,figure,value
 magpie_pdr,bench_beat_cycles_x1000,1000
+magpie_pdr,bench_full_load_from_ns,9578
+magpie_pdr,bench_full_load_to_ns,38658
 magpie_pdr,bench_segment_cycles_x1000,2000
 magpie_pdr,bench_wb_entries,4
-magpie_pdr,cell_area_um2,919208
+magpie_pdr,cell_area_um2,923228
 magpie_pdr,core_area_um2,3.87256e+06
 magpie_pdr,die_area_um2,3.96008e+06
 magpie_pdr,excepted_endpoints,16
 magpie_pdr,exceptions,12
-magpie_pdr,hold_slack_ns,0.049727
+magpie_pdr,hold_slack_ns,0.037339
 magpie_pdr,max_delays_ns,7.27
 magpie_pdr,period_ns,7.27
-magpie_pdr,power_mw,66.4437
+magpie_pdr,power_mw,78.4279
 magpie_pdr,segment_interval_excess_x1000,0
-magpie_pdr,setup_slack_ns,0.01376
-magpie_pdr,synth_cells,28611
-magpie_pdr,timed_endpoints,58664
-magpie_pdr,wire_length_um,4.28422e+06
+magpie_pdr,setup_slack_ns,0.001709
+magpie_pdr,synth_cells,28582
+magpie_pdr,timed_endpoints,58656
+magpie_pdr,wire_length_um,4.3286e+06
 magpie_pdr_eco,bench_beat_cycles_x1000,1000
 magpie_pdr_eco,bench_segment_cycles_x1000,2000
 magpie_pdr_eco,bench_wb_entries,4
