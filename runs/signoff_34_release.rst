@@ -211,3 +211,12 @@ the machine for the first 20 minutes.
   in the map's header, which is not judged.
 - The stream-protocol model does not model Asynchronous Messages; the bench
   checks that rule.
+- ``make check-scan-enable``, outside sign-off, finds the hold from
+  ``scan_en`` missed by 0.537 ns at fast
+  (``u_context_loop.g_macro[3].u_sram.rd_data[8]_reg/SCE``); no mode of the
+  specification times that path.
+- Release 1.7's hand-off abstract was not compared with release 1.6's,
+  whose hand-off was not rebuilt.
+- ``duplicates`` finds two pairs of similar runs of lines: the preambles of
+  the Asynchronous Message and closed-window cases of the sequence run, and
+  the model's two closed-window rules.

@@ -104,7 +104,9 @@ Known weaknesses of release 1.7, none of them a failed check:
 - Only the probe bench sees the guard cycles around a core reset during
   BIST, since the main bench may not reach the macro pins.
 - `scan_en` is timed by no mode of the specification (design plan, section
-  11.3); `make check-scan-enable` gives its hold at fast.
+  11.3), and `make check-scan-enable` finds its hold against the tester's
+  0 ns budget missed by 0.537 ns at fast (release 1.6: 0.491 ns), at
+  `u_context_loop.g_macro[3].u_sram.rd_data[8]_reg/SCE`.
 - Sign-off's macro power is lower than the count of accesses at the kit's
   energies (design plan, section 11.1), so the macro figures are estimates.
 - The 79 spare groups cost about 5,000 um2 more than release 1.6's 54.
