@@ -527,9 +527,8 @@ view.
 ===============
 
 Release 1.6 (commit d99d976, run signoff-33) is a full rebuild of release
-1.5 for lower power and area, and it is the release to integrate. It keeps
-the outline, the pins and their places, the supply pads and the macro
-placement, and its hand-off abstract equals release 1.5's pin by pin
+1.5 for lower power and area. It keeps the outline, the pins and their
+places, the supply pads and the macro placement, and its hand-off abstract equals release 1.5's pin by pin
 (``make compare-abstract`` on signoff-33's hand-off against release
 1.5's: 467 pins with 475 shapes, the same size and obstructions), so a top built for release 1.5 takes it in place once
 the top's timing is run again on its views. Its function is release 1.5's,

@@ -204,7 +204,7 @@ valid. A link therefore ends exactly when either direction is evicted.
 ``s_axis_tready`` is high in a cycle unless one of the following holds:
 
 - the core is in reset or in its sweep, or BIST is running (section 7.3);
-- CTRL.ENABLE is 0 in the core copy of the configuration;
+- CTRL.ENABLE was 0 in the core copy in the previous cycle;
 - the core is asleep or waking up (section 3.3);
 - fewer than 8 of the 12 descriptor FIFO entries are free. This holds back
   every beat, including beats inside a segment;

@@ -18,11 +18,10 @@ release: one `make signoff` from an empty build folder gave SIGNOFF PASS
 with every own check passing. Its spare reach and IR drop are judged as the
 requirements state them, to whole spare groups and at full-load power
 (section Release 1.7). The open-items list, `tb/pending`, is the
-specification's and holds its row that allows any item while release 1.7 is
-in work. Releases 1.6 (commit d99d976, run signoff-33), 1.5 (commit 722d2eb,
-run signoff-23), 1.4 (commit 7a7fad6, run signoff-22), 1.3 (commit d89c772)
-and 1.2 (commit 2f15eef) stay buildable from their commits. The run records
-are in `runs/`.
+specification's and is empty. Releases 1.6 (commit d99d976, run
+signoff-33), 1.5 (commit 722d2eb, run signoff-23), 1.4 (commit 7a7fad6, run
+signoff-22), 1.3 (commit d89c772) and 1.2 (commit 2f15eef) stay buildable
+from their commits. The run records are in `runs/`.
 
 ## Release
 
@@ -261,12 +260,6 @@ Known weaknesses of release 1.6, none of them a failed check:
 - The own power check leaves the bench's real variables out of the dump
   that it reads; a net of the netlist that Verilator traced as a real would
   go unannotated, and the check's 95% annotation bound would then catch it.
-
-The open-items list, `tb/pending`, is the specification's locked file, and
-the project copies it unchanged. It still holds the specification's row
-`*`, which allows any item while this release is in work, so it is not
-empty at the release; the one bar that stays missed, the cell area, is
-listed above and in the record rather than in that file.
 
 ### Release 1.5
 
